@@ -1,0 +1,10 @@
+Mazzanova-TPF
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

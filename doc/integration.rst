@@ -1,0 +1,134 @@
+Integration notes
+=================
+
+The processor carries twelve instances of ``tpf``, one beside each memory
+controller channel. Each instance takes its clk_mc from its own controller and
+its clk_mesh from its own mesh stop. clk_fab and the AHB-Lite fabric may be
+shared. The instances are identical and have one ID value, so software tells
+them apart by their AHB-Lite base addresses.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Frequency
+     - Source and use
+   * - ``clk_mc``
+     - 800 MHz
+     - the channel's controller, DDR5-6400 at 1:4, main clock
+   * - ``clk_mesh``
+     - 1.1 GHz
+     - the mesh stop, asynchronous to clk_mc
+   * - ``clk_fab``
+     - 400 MHz
+     - the fabric, for AHB-Lite, asynchronous
+   * - ``scan_clk``
+     - 100 MHz
+     - scan shift only
+
+The block's clk_mc insertion delay is 270 to 350 ps at every sink, to balance
+with the controller and the mesh stop, and clk_mesh insertion is at most 350 ps.
+Port timing assumes the controller and the mesh stop launch and capture with the
+same latencies.
+
+Resets
+------
+
+Each reset is active low and may be asserted and released at any time, in any
+order and independently. Each must stay low for at least its minimum length.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Minimum low
+     - Note
+   * - ``rst_mesh_n``
+     - 20 ns
+     - with the mesh stop
+   * - ``rst_mc_n``
+     - 40 ns
+     - with the controller
+   * - ``rst_fab_n``
+     - 40 ns
+     - with the fabric
+
+After ``rst_mc_n`` the controller must still accept the block's commands and
+must not hold ``mc_rd_valid`` for reads that the block has forgotten beyond the
+quiet period. The controller's longest read latency, from the accepted read to
+its return, must be under 1,024 clk_mc cycles. The controller must also return,
+for a read, the data of the last write it accepted to the same line, and it must
+tolerate ``mc_pf_valid`` and ``mc_md_valid`` falling without a transfer when the
+block is reset.
+
+Configuration sequence
+----------------------
+
+#. Release the resets and wait for STATUS.cfg_loaded to be set and
+   STATUS.init_busy to be clear.
+#. Clear the 2,048 lines of the index table to zero in DRAM.
+#. Write HIST_BASE, HIST_SIZE, INDEX_BASE, CHAIN_DEPTH and SCHED. The history
+   region and the index table of each instance must not overlap any other
+   region.
+#. Write CTRL to set the enables and the sampling.
+
+Bases and the history size are changed only with the enables clear and
+STATUS.md_idle set. Writes that meet a configuration transfer in flight get up
+to eight clk_fab cycles of wait states.
+
+Port timing
+-----------
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Edge
+     - Budget
+   * - mesh link
+     - north
+     - 410 ps in and out
+   * - controller requests and writes
+     - south
+     - 500 ps output
+   * - controller read return, ready and level
+     - south
+     - 625 ps input
+   * - AHB-Lite
+     - west
+     - 1,375 ps in and out
+   * - scan
+     - west
+     - 4 ns in and out, shift only
+
+Clocks and resets enter on the edge of their interface: ``clk_mc`` and
+``rst_mc_n`` south, ``clk_mesh`` and ``rst_mesh_n`` north, ``clk_fab``,
+``rst_fab_n``, ``scan_clk``, ``test_mode`` and ``scan_en`` west. Controller pins
+are grouped by metadata bank pair, so the controller's own data path should
+follow the same order.
+
+Power
+-----
+
+The block is powered from the processor's bump array on a 50 um pitch per rail
+through its M9 straps. M8 and M9 are reserved for the grid over the block, and
+signals use M1 to M7. The block's static drop is at most 2% of the supply per
+rail, measured from the bumps, so the processor's own grid and package must keep
+their drop inside their own share. The seven macros draw about 18 mW at full
+rate, and standard-cell power follows the workload's activity.
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are high and every chain runs on
+``scan_clk``. There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 5 hold clk_mc flops, chain 6 clk_mesh flops and chain 7 clk_fab
+flops. Reset synchronizers are held released while ``test_mode`` is high, so
+the reset pins need no value in shift. In functional mode ``test_mode`` and
+``scan_en`` are tied low.

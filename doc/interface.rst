@@ -1,0 +1,670 @@
+Interface specification
+=======================
+
+The block ``tpf`` has three functional clocks, a mesh link that brings misses in,
+a prefetch port and a metadata port to the memory controller, and an AHB-Lite
+slave for configuration. This document gives every rule that can be seen at these
+ports and registers. History line, bucket and hash formats are those of
+:doc:`plan`, sections History line, Index backing and Hash.
+
+Ports
+-----
+
+Every port is registered next to its pin. Outputs come straight from flops, and
+inputs are captured before any other logic, except that ``mc_pf_ready`` and
+``mc_md_ready`` drive only the load enables of their own output registers.
+Budgets count from the mean clock arrival at the port registers.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 24 8 8 12 28 10
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+   * - ``clk_mc``, ``rst_mc_n``
+     - in
+     - 1, 1
+     - 
+     - clock, asynchronous reset
+     - south
+   * - ``clk_mesh``, ``rst_mesh_n``
+     - in
+     - 1, 1
+     - 
+     - clock, asynchronous reset
+     - north
+   * - ``clk_fab``, ``rst_fab_n``
+     - in
+     - 1, 1
+     - 
+     - clock, asynchronous reset
+     - west
+   * - ``mesh_miss_valid``
+     - in
+     - 1
+     - clk_mesh
+     - 410 ps input
+     - north
+   * - ``mesh_miss_addr``
+     - in
+     - 40
+     - clk_mesh
+     - 410 ps input
+     - north
+   * - ``mesh_miss_ready``
+     - out
+     - 1
+     - clk_mesh
+     - 410 ps output
+     - north
+   * - ``mc_pf_valid``
+     - out
+     - 1
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_pf_addr``
+     - out
+     - 40
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_pf_ready``
+     - in
+     - 1
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``mc_md_valid``
+     - out
+     - 1
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_md_write``
+     - out
+     - 1
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_md_tag``
+     - out
+     - 4
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_md_addr``
+     - out
+     - 40
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_md_wdata``
+     - out
+     - 512
+     - clk_mc
+     - 500 ps output
+     - south
+   * - ``mc_md_ready``
+     - in
+     - 1
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``mc_dq_level``
+     - in
+     - 6
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``mc_rd_valid``
+     - in
+     - 1
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``mc_rd_tag``
+     - in
+     - 4
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``mc_rd_data``
+     - in
+     - 512
+     - clk_mc
+     - 625 ps input
+     - south
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1, 1, 1
+     - clk_fab
+     - 1,375 ps input
+     - west
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - clk_fab
+     - 1,375 ps input
+     - west
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - clk_fab
+     - 1,375 ps input
+     - west
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - clk_fab
+     - 1,375 ps input
+     - west
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - clk_fab
+     - 1,375 ps input
+     - west
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1, 1
+     - clk_fab
+     - 1,375 ps output
+     - west
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - clk_fab
+     - 1,375 ps output
+     - west
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - clock, shift only
+     - west
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - 
+     - constant in each mode
+     - west
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - 4 ns input in shift
+     - west
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - 4 ns output in shift, false path in func
+     - west
+
+``scan_out`` is tied low in the RTL, and the chains are connected at scan
+insertion. It is observed only in shift, which is the reason for its false path
+in func.
+
+Transfers
+---------
+
+All addresses are 40-bit line addresses of 64-byte lines. On a valid and ready
+link a transfer takes place at a rising clock edge at which both are high. Once
+the block raises a valid, it keeps the valid and its payload unchanged until the
+transfer, unless a reset of that port's domain takes effect first.
+
+Mesh link
+~~~~~~~~~
+
+``mesh_miss_ready`` is high when the ingress FIFO has a free entry. Misses are
+taken in order, and every miss taken is recorded and looked up in that order,
+unless a FIFO reset discards it (see Resets). The clk_mc side drains one miss per
+clk_mc cycle, so the sustained rate is one miss per clk_mc cycle. A miss taken
+when the FIFO is empty leaves the FIFO at most five clk_mc edges later.
+
+Prefetch port
+~~~~~~~~~~~~~
+
+``mc_pf_valid`` and ``mc_pf_addr`` carry one prefetch request. While
+``mc_pf_ready`` is low the request is held and the streams keep their queues.
+Every prefetch is an entry of the history as recorded (see Recording and
+replay).
+
+Metadata port
+~~~~~~~~~~~~~
+
+``mc_md_write`` high is a write of ``mc_md_wdata`` to the line at ``mc_md_addr``,
+with ``mc_md_tag`` zero. ``mc_md_write`` low is a read of that line with tag
+``mc_md_tag``. ``mc_md_wdata`` holds its last value during a read. History line n
+is at ``HIST_BASE + n`` and the bucket of set s at ``INDEX_BASE + s``, modulo
+2^40. The following rules hold for every command.
+
+* The clock cycles of two successive transfers differ by at least four.
+* ``mc_md_valid`` rises at an edge only if the value of ``mc_dq_level`` sampled at
+  the edge before was at most ``dq_threshold``. A command already presented is
+  not withdrawn when the level rises.
+* No command is presented while STATUS.cfg_loaded is clear or the startup sweep
+  runs.
+* No read is presented during the quiet period. Every read uses a tag that has
+  no read outstanding, the lowest such tag.
+* A read of a history line is never presented while a write of that line is
+  waiting or presented.
+* Operations on one bucket follow each other. A bucket write follows the read of
+  the same operation, and no other read of that bucket is presented until that
+  write is accepted.
+
+Order among commands is otherwise free. The scheduler's preferences (stream
+reads, then history writes, then index traffic, writes first while twelve or
+more lines wait, and row batching) are a matter of throughput, and a test must
+not depend on them beyond the workload figures and the rule that no line is lost
+while the write queue has room.
+
+Read return
+~~~~~~~~~~~
+
+``mc_rd_valid`` with ``mc_rd_tag`` and ``mc_rd_data`` returns the data of the read
+outstanding with that tag. There is no ready, and the block takes a return in
+every cycle. A return with a tag that has no read outstanding, or that arrives
+during the quiet period, is dropped and counted in returns_dropped. The
+controller must return the data of the last write it accepted to the same line.
+
+AHB-Lite
+~~~~~~~~
+
+The slave decodes 12 address bits and holds 32-bit registers. A transfer with
+``ahb_hsel`` high, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high starts
+its data phase in the next cycle. Reads complete with no wait state. A write
+completes with no wait state unless a configuration transfer is in flight. Then
+``ahb_hreadyout`` stays low until the transfer is acknowledged, at most eight
+clk_fab cycles, and the write completes in the next cycle. IDLE and BUSY get a
+zero-wait OKAY. These get the two-cycle ERROR response and change nothing:
+
+* an offset that is not in the register map,
+* a write to a read-only register,
+* ``ahb_hsize`` other than word,
+* an address with bits 1:0 not zero.
+
+Registers
+---------
+
+Reserved bits read as zero and ignore writes. RW registers reset on ``rst_fab_n``
+only.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 20 10 16 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5450_4601
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0050
+     - enables and sampling
+   * - 0x008
+     - HIST_BASE_LO
+     - RW
+     - 0
+     - history base, line address bits 31:0
+   * - 0x00C
+     - HIST_BASE_HI
+     - RW
+     - 0
+     - bits 7:0, history base bits 39:32
+   * - 0x010
+     - HIST_SIZE
+     - RW
+     - 0x0000_1000
+     - bits 21:0, history lines
+   * - 0x014
+     - INDEX_BASE_LO
+     - RW
+     - 0
+     - index table base, line address bits 31:0
+   * - 0x018
+     - INDEX_BASE_HI
+     - RW
+     - 0
+     - bits 7:0, index table base bits 39:32
+   * - 0x01C
+     - CHAIN_DEPTH
+     - RW
+     - 0x0000_0004
+     - bits 3:0, chain links per stream
+   * - 0x020
+     - SCHED
+     - RW
+     - 0x0008_0730
+     - scheduler settings
+   * - 0x024
+     - STATUS
+     - RO
+     - 0
+     - block state
+   * - 0x040 to 0x07C
+     - counters
+     - RO
+     - 0
+     - sixteen event counters
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - record_enable
+     - 0
+     - append misses to the history and sample them
+   * - 1
+     - replay_enable
+     - 0
+     - start streams and issue prefetches, and when clear free every stream
+   * - 2
+     - index_enable
+     - 0
+     - use the DRAM index table for evictions and swaps
+   * - 6:4
+     - sample_shift
+     - 5
+     - k, one recorded miss in 2^k is sampled
+
+.. list-table:: SCHED
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 5:0
+     - dq_threshold
+     - 48
+     - no new command while ``mc_dq_level`` is above it
+   * - 11:8
+     - row_shift
+     - 7
+     - DRAM row of a command is its address shifted right by this
+   * - 19:16
+     - batch_limit
+     - 8
+     - most commands taken in a row for a row match, 0 for none
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - cfg_loaded
+     - clk_mc holds a whole configuration sent since the last reset
+   * - 1
+     - init_busy
+     - the index and tag clear sweep runs
+   * - 2
+     - quiet
+     - the quiet period runs
+   * - 3
+     - md_idle
+     - no dirty line, no read outstanding and no command waiting
+
+HIST_SIZE values below 2 act as 2. CHAIN_DEPTH 0 acts as 1. Software changes
+HIST_BASE, HIST_SIZE and INDEX_BASE only while the three enables are clear and
+STATUS.md_idle is set, and before the first use of index_enable it clears the
+2,048 lines of the index table to zero.
+
+Counters and STATUS live in clk_mc and reach the registers as one snapshot, taken
+in one clk_mc cycle and at most 32 clk_mc cycles old when read. Counters are 32
+bits, wrap, and reset on ``rst_mc_n`` only. After ``rst_fab_n`` they read zero
+until the first snapshot arrives.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Offset
+     - Name
+     - Counts
+   * - 0x040
+     - misses
+     - misses leaving the FIFO
+   * - 0x044
+     - lookups
+     - index reads for misses
+   * - 0x048
+     - index_hits
+     - lookups that hit, forward included
+   * - 0x04C
+     - lookups_displaced
+     - misses that lost the index port to an update
+   * - 0x050
+     - samples_dropped
+     - samples that found the update queue full
+   * - 0x054
+     - md_lookup_hits
+     - index hits that hit the metadata cache
+   * - 0x058
+     - md_lookups_dropped
+     - index hits that lost the metadata cache port
+   * - 0x05C
+     - allocations
+     - streams started
+   * - 0x060
+     - allocations_dropped
+     - allocations that found both line registers busy
+   * - 0x064
+     - prefetches
+     - prefetch transfers
+   * - 0x068
+     - lines_lost
+     - history lines discarded by the packer
+   * - 0x06C
+     - md_reads
+     - read transfers
+   * - 0x070
+     - md_writes
+     - write transfers
+   * - 0x074
+     - index_commands_dropped
+     - bucket fetches and evictions dropped
+   * - 0x078
+     - returns_dropped
+     - read returns dropped
+   * - 0x07C
+     - yield_cycles
+     - cycles with a command ready and held back by ``mc_dq_level``
+
+Configuration transfer
+----------------------
+
+Every transfer carries the whole set of RW registers from clk_fab to clk_mc,
+which applies it at one clk_mc edge. A write starts a transfer when its data
+phase completes, and clk_mc uses the new values at most eight clk_mc cycles
+later. Registers written while the transfer is in flight are held off by wait
+states (see AHB-Lite), so clk_mc never sees a mix of two writes' values. A base
+or size written in two halves is seen with one half changed between the two
+writes, which is why such changes wait for the enables to be clear.
+
+After either reset the configuration side sends the whole configuration again as
+soon as the crossing is out of reset. Until it has arrived, STATUS.cfg_loaded is
+clear and clk_mc records nothing, starts no stream, issues no prefetch and
+presents no metadata command. While the crossing is in reset, writes complete
+with no wait state and the resend carries them.
+
+Recording and replay
+--------------------
+
+While record_enable and STATUS.cfg_loaded are set and the sweep is done, every
+miss leaving the FIFO is appended to the open history line. Lines are allocated and written as in
+:doc:`plan`, section History line. Every full line is written once, with exactly
+the twelve misses in the order taken and the header described there, unless it
+is lost. A line is lost only when the open line fills while the previous full
+line still waits for the metadata cache, which happens only when the write queue
+holds sixteen lines or that line's cache slot holds a dirty line. The open line
+is never written, and clearing record_enable leaves it open.
+
+The miss whose count among recorded misses since the last reset is a multiple of
+2^k is sampled and recorded in the index with its own history position.
+
+Every prefetch address is the entry that a history line holds at a position
+after a trigger. The trigger is a miss whose index entry points to a history
+entry equal to that miss, and the stream continues in order through the entries
+of that line and the lines that the chain headers name. A stream issues each
+position once. A stream never issues beyond the rules of :doc:`plan`, section
+Replay engine, so it never issues an entry of the open line, of a line with
+another generation, or after a break. Within one pass of a repeating sequence no
+address is prefetched twice by streams that follow the same history.
+
+On index and metadata hits, with a free line register, a free stream slot and
+``mc_pf_ready`` high, the first prefetch after a trigger miss is valid at most
+13 clk_mc cycles after the miss is taken on the mesh link, when the FIFO was
+empty. That is five cycles in the FIFO and at most eight in the lookup pipeline.
+
+Requests that meet
+------------------
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - lookup and an update or swap of the same index set, in the same or
+       consecutive cycles
+     - The lookup sees the newest entry. An update queued by an earlier miss,
+       even one cycle earlier, and a write in the lookup's cycle 1 are forwarded.
+   * - two sampled misses on one set
+     - Updates are written in the order of the misses. The second replaces the
+       first, and the first is its victim only if the tags differ.
+   * - swap and update of the same set
+     - An update queued or written after the fetch was asked for cancels the
+       swap, and the bucket is not written.
+   * - two operations on one bucket
+     - One at a time. A later eviction of that set waits, and a later fetch is
+       dropped and counted. Operations on different sets are in any order.
+   * - lookup and packer write on one cache slot, same cycle
+     - The packer write takes the port. The lookup is dropped and counted in
+       md_lookups_dropped.
+   * - lookup into the open line
+     - No stream and no read.
+   * - fill and packer write on one slot
+     - The fill goes first, then the packer's line replaces it. A fill into a
+       dirty slot, or of a line the slot already holds, is not written, but its
+       data still serves the request.
+   * - chain read and fill or packer write on one slot
+     - The fill or packer write goes first, and the chain read sees its result.
+   * - two reads of one line
+     - The second is not sent. A chain read retries, an allocation read is
+       dropped.
+   * - write and read of one history line
+     - The read is not presented while the write waits or is presented. A
+       dirty line stays in the cache until its write is accepted.
+   * - return and read tag
+     - A tag is reused only after its return. A return on a tag with no read
+       outstanding is dropped and counted.
+   * - configuration write during traffic
+     - Wait states while a transfer is in flight. clk_mc applies whole
+       configurations, each at one edge.
+   * - read return during the quiet period
+     - Dropped and counted. No read is presented in that period.
+   * - prefetch back-pressure
+     - The request holds, streams stop at nine outstanding, misses and
+       confirmations carry on.
+   * - metadata yield
+     - No new command. Recording carries on, lines wait dirty in the cache, and
+       none is lost while the write queue has room.
+
+Resets
+------
+
+Each reset pin is asynchronous. Its assertion and release take effect at the
+second or third rising edge of each receiving clock, and until then the ports
+behave normally. No port accepts a transfer while the logic behind it is in
+reset, and a reset of one domain alone causes no transfer in another. The
+minimum lengths are 20 ns for ``rst_mesh_n``, 40 ns for ``rst_mc_n`` and 40 ns
+for ``rst_fab_n``.
+
+.. list-table:: Ports in reset
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port
+     - Behaviour
+   * - ``mesh_miss_ready``
+     - Low from at most three clk_mesh edges after ``rst_mesh_n`` or ``rst_mc_n``
+       falls until at least ten clk_mesh edges after both are high.
+   * - mesh link contents
+     - Misses taken but not yet out of the FIFO when the clk_mc side stops are
+       discarded. They are the last misses taken before the reset, at most
+       seventeen (the sixteen entries and the input register). The history has
+       a gap there with no break.
+   * - ``mc_pf_valid``, ``mc_md_valid``
+     - Low from the edge at which the clk_mc reset takes effect, with or without a
+       transfer, and low until STATUS.cfg_loaded is set and the sweep is done.
+   * - read return
+     - Ignored during reset. For 1,024 clk_mc cycles after the release no read
+       is presented and every return is dropped and counted.
+   * - startup
+     - The index and tag sweep runs for 2,048 clk_mc cycles after the release.
+   * - AHB-Lite
+     - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY during the clk_fab reset.
+
+.. list-table:: Reset of one domain alone, at the ports
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What is seen
+   * - ``rst_mesh_n``
+     - Misses in the FIFO are lost. Prefetches, metadata commands and register
+       values carry on.
+   * - ``rst_mc_n``
+     - Streams, queued prefetches, the open and full lines and dirty lines not yet
+       written are lost. Counters clear. History restarts at line 0 with
+       generation 0. Register values are kept, sent again and in force when
+       STATUS.cfg_loaded is set. DRAM contents are kept.
+   * - ``rst_fab_n``
+     - Registers return to their reset values, which clk_mc takes when they
+       arrive. Until then cfg_loaded is clear. Counters keep counting.
+
+Workload figures
+----------------
+
+The workload run holds ``mesh_miss_valid`` high, ``mc_pf_ready`` high and
+``mc_dq_level`` below ``dq_threshold`` for at least 50,000 clk_mc cycles after
+warm-up, and prints these lines, each rounded to the nearest integer.
+
+.. list-table:: Workload figures
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE misses_per_kcycle N``
+     - mesh transfers per 1,000 clk_mc cycles
+     - at least 1,000
+   * - ``FIGURE prefetches_per_kcycle N``
+     - prefetch transfers per 1,000 clk_mc cycles
+     - at least 1,000
+   * - ``FIGURE metadata_gap_min_cycles N``
+     - fewest clk_mc cycles between two metadata transfers
+     - at least 4
