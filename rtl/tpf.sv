@@ -160,11 +160,19 @@ module tpf
   logic [21:0]          write_push_line;
   logic                 write_push_ready;
 
+  // recording waits for the startup sweep
+  config_t cfg_record;
+
+  always_comb begin
+    cfg_record = cfg;
+    cfg_record.record_enable = cfg.record_enable & ~sampler_init_busy & ~cache_init_busy;
+  end
+
   tpf_history_packer u_packer (
     .clk                 (clk_mc_core),
     .rst_n               (rst_mc_sync_n),
     .scan_en             (scan_en),
-    .cfg                 (cfg),
+    .cfg                 (cfg_record),
     .miss_valid          (miss_valid),
     .miss_addr           (miss_addr),
     .hist_position_valid (hist_position_valid),
@@ -243,7 +251,6 @@ module tpf
   );
 
   // metadata cache
-  logic                 result_valid;
   logic [511:0]         result_data;
   logic                 alloc_valid;
   logic [21:0]          alloc_line;
@@ -276,6 +283,7 @@ module tpf
     .lookup_hit          (lookup_hit),
     .lookup_pointer      (lookup_pointer),
     .lookup_addr         (lookup_addr),
+    .open_line           (open_line),
     .result_data         (result_data),
     .alloc_valid         (alloc_valid),
     .alloc_line          (alloc_line),
@@ -307,8 +315,6 @@ module tpf
     .event_md_hit        (events[EVENT_MD_LOOKUP_HITS]),
     .event_md_dropped    (events[EVENT_MD_LOOKUPS_DROPPED])
   );
-
-  assign result_valid = alloc_valid | chain_result_valid | wb_data_valid;
 
   // metadata scheduler
   logic                 fill_alloc_valid;

@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+TOML := signoff/tpf.toml
+THREADS ?= 8
+
+.PHONY: all test bench mutants early floorplan-check model signoff clean
+
+all: place
+
+-include flow/flow.mk
+
+# landing checks
+test:
+	bash scripts/ci_checks.sh
+
+bench:
+	signoff run $(TOML) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(TOML) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: build/tpf/placed.odb
+	signoff run $(TOML) --early build/tpf/placed.odb --out build/signoff/early
+
+floorplan-check: build/tpf/placed.odb
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# protocol models, outside ci
+model:
+	bash model/run.sh
+
+clean:
+	rm -rf build/tpf build/signoff

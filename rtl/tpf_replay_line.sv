@@ -1,0 +1,104 @@
+module tpf_replay_line (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         load,
+  input  logic [479:0] load_data,
+
+  input  logic         commit,
+  input  logic [3:0]   commit_owner,
+  input  logic [21:0]  commit_line,
+  input  logic [3:0]   commit_offset,
+  input  logic [3:0]   commit_end,
+  input  logic         commit_active,
+  input  logic         commit_chained,
+
+  input  logic         issue,
+  input  logic         activate,
+  input  logic         release_line,
+
+  output logic         busy,
+  output logic         active,
+  output logic [3:0]   owner,
+  output logic [21:0]  line,
+  output logic [3:0]   offset,
+  output logic [39:0]  entry,
+  output logic         first,
+  output logic         low,
+  output logic         last
+);
+
+  logic [39:0] entries [12];
+  logic [3:0]  line_end;
+  logic        chained;
+
+  // line data, loaded whenever a line arrives and this register is the free one
+  logic gclk_data;
+
+  tpf_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (gclk_data)
+  );
+
+  always_ff @(posedge gclk_data) begin
+    for (int i = 0; i < 12; i++) begin
+      entries[i] <= load_data[40*i +: 40];
+    end
+  end
+
+  logic gclk_line;
+
+  tpf_clock_gate u_gate_line (
+    .clk         (clk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gclk        (gclk_line)
+  );
+
+  always_ff @(posedge gclk_line) begin
+    line <= commit_line;
+  end
+
+  // issue pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      active <= 1'b0;
+      chained <= 1'b0;
+      owner <= 4'd0;
+      offset <= 4'd0;
+      line_end <= 4'd0;
+    end else if (commit) begin
+      busy <= 1'b1;
+      active <= commit_active;
+      chained <= commit_chained;
+      owner <= commit_owner;
+      offset <= commit_offset;
+      line_end <= commit_end;
+    end else begin
+      if (release_line | (issue & last)) begin
+        busy <= 1'b0;
+      end
+
+      if (activate) begin
+        active <= 1'b1;
+      end
+
+      if (issue) begin
+        offset <= offset + 4'd1;
+      end
+    end
+  end
+
+  assign entry = (offset < 4'd12) ? entries[offset] : 40'd0;
+  assign first = chained & (offset == 4'd0);
+  assign last = (offset + 4'd1 == line_end);
+
+  // the next line is asked for six entries before the end, which covers the
+  // request register, a lost arbitration at the cache port and the two-cycle read
+  assign low = ({1'b0, offset} + 5'd6 >= {1'b0, line_end});
+
+endmodule
