@@ -78,7 +78,12 @@ module tpf_replay_catch_up (
 
     // a chained line is taken from its entry 0, as if the trigger were entry -1
     assign index = from_start ? 5'(j) - 5'd1 : {1'b0, trigger_offset} + 5'(j);
-    assign successor[j] = (index < 5'd12) ? entries[index[3:0]] : 40'd0;
+    always_comb begin
+      successor[j] = 40'd0;
+      for (int i = 0; i < 12; i++) begin
+        successor[j] = successor[j] | ({40{index == 5'(i)}} & entries[i]);
+      end
+    end
     assign successor_offset[j] = index[3:0];
 
     if (j > 0) begin : g_in_line
