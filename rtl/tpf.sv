@@ -1,7 +1,7 @@
 module tpf
   import tpf_pkg::*;
 #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 8
 ) (
   input  logic         clk_mc,
   input  logic         rst_mc_n,
@@ -101,6 +101,12 @@ module tpf
   logic                  sampler_init_busy;
   logic                  cache_init_busy;
   logic                  quiet;
+  logic                  dirty_any;
+  logic                  scheduler_idle;
+  logic                  backing_idle;
+  logic                  md_idle;
+
+  assign md_idle = ~dirty_any & scheduler_idle & backing_idle;
 
   tpf_config u_config (
     .clk_fab        (clk_fab_core),
@@ -124,7 +130,8 @@ module tpf
     .cfg            (cfg),
     .events         (events),
     .init_busy      (sampler_init_busy | cache_init_busy),
-    .quiet          (quiet)
+    .quiet          (quiet),
+    .md_idle        (md_idle)
   );
 
   // ingress fifo
@@ -137,6 +144,7 @@ module tpf
     .rst_mesh_n      (rst_mesh_n),
     .rst_mc_n        (rst_mc_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .mesh_miss_valid (mesh_miss_valid),
     .mesh_miss_addr  (mesh_miss_addr),
     .mesh_miss_ready (mesh_miss_ready),
@@ -205,6 +213,7 @@ module tpf
   logic [10:0]          bucket_request_set;
   logic [11:0]          bucket_request_tag;
   index_entry_t         bucket_request_victim;
+  logic                 bucket_request_stale;
   logic                 bucket_request_ready;
   logic                 eviction_valid;
   logic [10:0]          eviction_set;
@@ -236,6 +245,7 @@ module tpf
     .bucket_request_set    (bucket_request_set),
     .bucket_request_tag    (bucket_request_tag),
     .bucket_request_victim (bucket_request_victim),
+    .bucket_request_stale  (bucket_request_stale),
     .bucket_request_ready  (bucket_request_ready),
     .eviction_valid        (eviction_valid),
     .eviction_set          (eviction_set),
@@ -312,6 +322,7 @@ module tpf
     .chain_result_stream (chain_result_stream),
     .chain_result_line   (chain_result_line),
     .init_busy           (cache_init_busy),
+    .dirty_any           (dirty_any),
     .event_md_hit        (events[EVENT_MD_LOOKUP_HITS]),
     .event_md_dropped    (events[EVENT_MD_LOOKUPS_DROPPED])
   );
@@ -335,6 +346,7 @@ module tpf
   logic                 bucket_write_buffer;
   logic [511:0]         bucket_write_data;
   logic                 bucket_write_ready;
+  logic                 bucket_write_done;
   logic                 bucket_return_valid;
   logic                 bucket_return_buffer;
 
@@ -386,9 +398,11 @@ module tpf
     .bucket_write_buffer  (bucket_write_buffer),
     .bucket_write_data    (bucket_write_data),
     .bucket_write_ready   (bucket_write_ready),
+    .bucket_write_done    (bucket_write_done),
     .bucket_return_valid  (bucket_return_valid),
     .bucket_return_buffer (bucket_return_buffer),
     .quiet                (quiet),
+    .idle                 (scheduler_idle),
     .event_md_read        (events[EVENT_MD_READS]),
     .event_md_write       (events[EVENT_MD_WRITES]),
     .event_return_dropped (events[EVENT_RETURNS_DROPPED]),
@@ -406,6 +420,7 @@ module tpf
     .bucket_request_set    (bucket_request_set),
     .bucket_request_tag    (bucket_request_tag),
     .bucket_request_victim (bucket_request_victim),
+    .bucket_request_stale  (bucket_request_stale),
     .bucket_request_ready  (bucket_request_ready),
     .eviction_valid        (eviction_valid),
     .eviction_set          (eviction_set),
@@ -427,9 +442,11 @@ module tpf
     .bucket_write_buffer   (bucket_write_buffer),
     .bucket_write_data     (bucket_write_data),
     .bucket_write_ready    (bucket_write_ready),
+    .bucket_write_done     (bucket_write_done),
     .bucket_return_valid   (bucket_return_valid),
     .bucket_return_buffer  (bucket_return_buffer),
     .return_data           (return_data),
+    .idle                  (backing_idle),
     .event_index_dropped   (events[EVENT_INDEX_DROPPED])
   );
 
