@@ -43,28 +43,82 @@ order and independently. Each must stay low for at least its minimum length.
 
 .. list-table:: Reset pins
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 42 20 20
 
    * - Pin
+     - Reaches
+     - Needed
      - Minimum low
-     - Note
    * - ``rst_mesh_n``
+     - clk_mesh, the FIFO on both sides
+     - 15 ns
      - 20 ns
-     - with the mesh stop
    * - ``rst_mc_n``
+     - clk_mc, the FIFO and the configuration crossing on both sides
+     - 30 ns
      - 40 ns
-     - with the controller
    * - ``rst_fab_n``
+     - clk_fab, the configuration crossing on both sides
+     - 30 ns
      - 40 ns
-     - with the fabric
 
-After ``rst_mc_n`` the controller must still accept the block's commands and
-must not hold ``mc_rd_valid`` for reads that the block has forgotten beyond the
-quiet period. The controller's longest read latency, from the accepted read to
-its return, must be under 1,024 clk_mc cycles. The controller must also return,
-for a read, the data of the last write it accepted to the same line, and it must
-tolerate ``mc_pf_valid`` and ``mc_md_valid`` falling without a transfer when the
-block is reset.
+A pin reaches each clock through a two-flop synchronizer, so it acts at the
+third edge after it falls, or the fourth when the synchronizer goes metastable.
+Each side of a crossing stops its port at that edge and clears its pointers or
+toggles eight of its own cycles later.
+
+.. list-table:: Reset timing after the pin falls
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Period
+     - Reset acts
+     - Clear done
+   * - clk_mesh
+     - 0.909 ns
+     - 1.82 to 3.64 ns
+     - 9.09 to 10.9 ns
+   * - clk_mc
+     - 1.250 ns
+     - 2.5 to 5.0 ns
+     - 12.5 to 15.0 ns
+   * - clk_fab
+     - 2.500 ns
+     - 5.0 to 10.0 ns
+     - 25.0 to 30.0 ns
+
+Two conditions follow. The other side of a crossing must have stopped before
+either side clears. In the FIFO the latest stop is 5.0 ns and the earliest clear
+9.09 ns, and in the configuration crossing they are 10.0 ns and 12.5 ns. The pin
+must also stay low until every clear that it starts is done, which is 15 ns for
+the FIFO and 30 ns for the configuration crossing. The minimums add a third of
+that again as margin.
+
+Controller
+----------
+
+The block relies on the controller for the following.
+
+.. list-table:: Controller requirements
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requirement
+     - Reason
+   * - The read latency, from the accepted read to its return, is under 1,024
+       clk_mc cycles.
+     - After ``rst_mc_n`` the block drops returns for that long, so that no
+       return of a read issued before the reset is taken for a new one.
+   * - A read returns the data of every write to the same address that the
+       controller accepted before it.
+     - The block reads a history line again once its write is accepted, and
+       the protocol model assumes this ordering.
+   * - A return comes at least one cycle after its read's transfer.
+     - A return sampled at the transfer edge is dropped.
+   * - ``mc_pf_valid`` and ``mc_md_valid`` may fall without a transfer when the
+       block is reset, and the controller accepts this.
+     - No port of the block holds a request across its own reset.
 
 Configuration sequence
 ----------------------
@@ -78,8 +132,7 @@ Configuration sequence
 #. Write CTRL to set the enables and the sampling.
 
 Bases and the history size are changed only with the enables clear and
-STATUS.md_idle set. Writes that meet a configuration transfer in flight get up
-to eight clk_fab cycles of wait states.
+STATUS.md_idle set.
 
 Port timing
 -----------

@@ -221,42 +221,60 @@ transfer, unless a reset of that port's domain takes effect first.
 Mesh link
 ~~~~~~~~~
 
-``mesh_miss_ready`` is high when the ingress FIFO has a free entry. Misses are
-taken in order, and every miss taken is recorded and looked up in that order,
-unless a FIFO reset discards it (see Resets). The clk_mc side drains one miss per
-clk_mc cycle, so the sustained rate is one miss per clk_mc cycle. A miss taken
-when the FIFO is empty leaves the FIFO at most five clk_mc edges later.
+``mesh_miss_ready`` is high when the ingress FIFO has a free entry. It is
+computed as if every cycle with ready high carried a miss, so with the FIFO one
+entry short of full it can fall for a cycle while ``mesh_miss_valid`` is low.
+Misses are taken in order, and every miss taken is recorded and looked up in
+that order, unless a FIFO reset discards it (see Resets). The clk_mc side drains
+one miss per clk_mc cycle, so the sustained rate is one miss per clk_mc cycle. A
+miss taken when the FIFO is empty leaves the FIFO at most five clk_mc edges
+later.
 
 Prefetch port
 ~~~~~~~~~~~~~
 
-``mc_pf_valid`` and ``mc_pf_addr`` carry one prefetch request. While
-``mc_pf_ready`` is low the request is held and the streams keep their queues.
-Every prefetch is an entry of the history as recorded (see Recording and
-replay).
+``mc_pf_valid`` and ``mc_pf_addr`` carry one prefetch request. Two more wait
+behind the output register. While ``mc_pf_ready`` is low the request is held
+and the streams keep their queues. Every prefetch is an entry of the history as
+recorded (see Recording and replay). When replay_enable is cleared no new
+prefetch enters the port, and the up to three already in it are still issued.
 
 Metadata port
 ~~~~~~~~~~~~~
 
 ``mc_md_write`` high is a write of ``mc_md_wdata`` to the line at ``mc_md_addr``,
 with ``mc_md_tag`` zero. ``mc_md_write`` low is a read of that line with tag
-``mc_md_tag``. ``mc_md_wdata`` holds its last value during a read. History line n
-is at ``HIST_BASE + n`` and the bucket of set s at ``INDEX_BASE + s``, modulo
-2^40. The following rules hold for every command.
+``mc_md_tag``, and ``mc_md_wdata`` keeps its last value. History line n is at
+``HIST_BASE + n`` and the bucket of set s at ``INDEX_BASE + s``, modulo 2^40.
+Every command obeys the following rules.
 
-* The clock cycles of two successive transfers differ by at least four.
-* ``mc_md_valid`` rises at an edge only if the value of ``mc_dq_level`` sampled at
-  the edge before was at most ``dq_threshold``. A command already presented is
-  not withdrawn when the level rises.
-* No command is presented while STATUS.cfg_loaded is clear or the startup sweep
-  runs.
-* No read is presented during the quiet period. Every read uses a tag that has
-  no read outstanding, the lowest such tag.
-* A read of a history line is never presented while a write of that line is
-  waiting or presented.
-* Operations on one bucket follow each other. A bucket write follows the read of
-  the same operation, and no other read of that bucket is presented until that
-  write is accepted.
+.. list-table:: Metadata port rules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Subject
+     - Rule
+   * - spacing
+     - The edges of two successive transfers are at least four clk_mc cycles
+       apart, and at least five when the second is a write.
+   * - yield
+     - ``mc_md_valid`` rises at an edge only if the value of ``mc_dq_level``
+       sampled at the edge before was at most ``dq_threshold``. A command
+       already presented is not withdrawn when the level rises.
+   * - startup
+     - No command is presented while STATUS.cfg_loaded is clear, nor in the
+       2,048 clk_mc cycles after the release of ``rst_mc_n`` takes effect.
+   * - read tag
+     - A read uses a tag with no read outstanding, the lowest one free when the
+       read was chosen. A return that frees a lower tag after that does not
+       change it.
+   * - history line
+     - A read of a history line is never presented while a write of the same
+       line waits in the block or is presented. Every full line is written once.
+   * - bucket
+     - Operations on one bucket follow each other. A bucket write follows the
+       read of the same operation, and no other read of that bucket is
+       presented until that write is accepted.
 
 Order among commands is otherwise free. The scheduler's preferences (stream
 reads, then history writes, then index traffic, writes first while twelve or
@@ -268,26 +286,41 @@ Read return
 ~~~~~~~~~~~
 
 ``mc_rd_valid`` with ``mc_rd_tag`` and ``mc_rd_data`` returns the data of the read
-outstanding with that tag. There is no ready, and the block takes a return in
-every cycle. A return with a tag that has no read outstanding, or that arrives
-during the quiet period, is dropped and counted in returns_dropped. The
-controller must return the data of the last write it accepted to the same line.
+outstanding with that tag. There is no ready, and the block captures the return
+pins in every cycle. A return is dropped and counted in returns_dropped when its
+tag has no read outstanding, when it comes in the quiet period (the first 1,024
+clk_mc cycles after the release of ``rst_mc_n`` takes effect, shown by
+STATUS.quiet), or when it is sampled at the same edge as its read's transfer.
+What the controller must guarantee is listed in :doc:`integration`, section
+Controller.
 
 AHB-Lite
 ~~~~~~~~
 
 The slave decodes 12 address bits and holds 32-bit registers. A transfer with
 ``ahb_hsel`` high, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high starts
-its data phase in the next cycle. Reads complete with no wait state. A write
-completes with no wait state unless a configuration transfer is in flight. Then
-``ahb_hreadyout`` stays low until the transfer is acknowledged, at most eight
-clk_fab cycles, and the write completes in the next cycle. IDLE and BUSY get a
-zero-wait OKAY. These get the two-cycle ERROR response and change nothing:
+its data phase in the next cycle.
 
-* an offset that is not in the register map,
-* a write to a read-only register,
-* ``ahb_hsize`` other than word,
-* an address with bits 1:0 not zero.
+.. list-table:: AHB-Lite responses
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Response
+   * - IDLE or BUSY
+     - OKAY with no wait state.
+   * - read of a register
+     - OKAY with no wait state. A read after a write returns the new value.
+   * - write of an RW register
+     - OKAY. It gets wait states while a configuration transfer is in flight,
+       when the write before it completes at the edge that ends its address
+       phase, or while a resend is pending, at most six clk_fab cycles. It gets
+       none while the crossing is in reset.
+   * - offset not in the register map, write to a read-only register,
+       ``ahb_hsize`` other than word, or address bits 1:0 not zero
+     - Two-cycle ERROR with no wait state before it. Nothing changes.
+   * - any, during the clk_fab reset
+     - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY.
 
 Registers
 ---------
@@ -354,11 +387,11 @@ only.
      - RO
      - 0
      - block state
-   * - 0x040 to 0x07C
+   * - 0x040 to 0x080
      - counters
      - RO
      - 0
-     - sixteen event counters
+     - seventeen event counters
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -375,7 +408,8 @@ only.
    * - 1
      - replay_enable
      - 0
-     - start streams and issue prefetches, and when clear free every stream
+     - look misses up, start streams and issue prefetches, and when clear free
+       every stream
    * - 2
      - index_enable
      - 0
@@ -418,23 +452,26 @@ only.
      - clk_mc holds a whole configuration sent since the last reset
    * - 1
      - init_busy
-     - the index and tag clear sweep runs
+     - the startup sweep runs
    * - 2
      - quiet
-     - the quiet period runs
+     - the quiet period runs (see Read return)
    * - 3
      - md_idle
-     - no dirty line, no read outstanding and no command waiting
+     - no dirty line in the metadata cache, no read queued or outstanding, and
+       no command waiting or presented
 
-HIST_SIZE values below 2 act as 2. CHAIN_DEPTH 0 acts as 1. Software changes
-HIST_BASE, HIST_SIZE and INDEX_BASE only while the three enables are clear and
-STATUS.md_idle is set, and before the first use of index_enable it clears the
-2,048 lines of the index table to zero.
+HIST_SIZE values below 2 act as 2 and read back as written. CHAIN_DEPTH 0 acts
+as 1. Software changes HIST_BASE, HIST_SIZE and INDEX_BASE only while the three
+enables are clear and STATUS.md_idle is set, and before the first use of
+index_enable it clears the 2,048 lines of the index table to zero.
 
-Counters and STATUS live in clk_mc and reach the registers as one snapshot, taken
-in one clk_mc cycle and at most 32 clk_mc cycles old when read. Counters are 32
-bits, wrap, and reset on ``rst_mc_n`` only. After ``rst_fab_n`` they read zero
-until the first snapshot arrives.
+Counters and STATUS live in clk_mc and reach the registers as one snapshot,
+taken in one clk_mc cycle and at most 22 clk_mc cycles old when read. Each event
+is registered once before it is counted. Counters are 32 bits, wrap, and reset
+on ``rst_mc_n`` only. Counters and STATUS read zero from the start of either
+reset of the status crossing (``rst_fab_n`` or ``rst_mc_n``) until the first
+snapshot after its release.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -448,7 +485,7 @@ until the first snapshot arrives.
      - misses leaving the FIFO
    * - 0x044
      - lookups
-     - index reads for misses
+     - index reads for misses, the reads of sampled misses included
    * - 0x048
      - index_hits
      - lookups that hit, forward included
@@ -463,13 +500,14 @@ until the first snapshot arrives.
      - index hits that hit the metadata cache
    * - 0x058
      - md_lookups_dropped
-     - index hits that lost the metadata cache port
+     - index hits that lost the metadata cache port or came during the tag clear
    * - 0x05C
      - allocations
      - streams started
    * - 0x060
      - allocations_dropped
-     - allocations that found both line registers busy
+     - allocations that found no free line register, or came from a return in
+       the same cycle as a cache result
    * - 0x064
      - prefetches
      - prefetch transfers
@@ -484,54 +522,63 @@ until the first snapshot arrives.
      - write transfers
    * - 0x074
      - index_commands_dropped
-     - bucket fetches and evictions dropped
+     - bucket fetches not taken and evictions that found the eviction buffer full
    * - 0x078
      - returns_dropped
      - read returns dropped
    * - 0x07C
      - yield_cycles
-     - cycles with a command ready and held back by ``mc_dq_level``
+     - cycles with a command ready and held back by ``mc_dq_level`` alone
+   * - 0x080
+     - md_misses_dropped
+     - metadata misses of lookups whose read the scheduler could not queue or
+       whose line was already queued or in flight
 
 Configuration transfer
 ----------------------
 
 Every transfer carries the whole set of RW registers from clk_fab to clk_mc,
-which applies it at one clk_mc edge. A write starts a transfer when its data
-phase completes, and clk_mc uses the new values at most eight clk_mc cycles
-later. Registers written while the transfer is in flight are held off by wait
-states (see AHB-Lite), so clk_mc never sees a mix of two writes' values. A base
-or size written in two halves is seen with one half changed between the two
-writes, which is why such changes wait for the enables to be clear.
+which applies it at one clk_mc edge. A write loads its register from
+``ahb_hwdata`` at the edge that ends its data phase and starts a transfer there.
+clk_mc applies it within four clk_mc edges, or five when a synchronizer goes
+metastable. clk_mc never sees a mix of two writes' values, but a base or size
+written in two halves is seen with one half changed between the two writes,
+which is why such changes wait for the enables to be clear.
 
-After either reset the configuration side sends the whole configuration again as
-soon as the crossing is out of reset. Until it has arrived, STATUS.cfg_loaded is
-clear and clk_mc records nothing, starts no stream, issues no prefetch and
-presents no metadata command. While the crossing is in reset, writes complete
-with no wait state and the resend carries them.
+When either reset of the crossing acts on the clk_mc side, STATUS.cfg_loaded and
+the three enables clear there. After the release the configuration side sends
+the whole configuration again. Until it has arrived, clk_mc records nothing,
+starts no stream, issues no prefetch and presents no metadata command. Writes
+made while the crossing is in reset are carried by the resend.
 
 Recording and replay
 --------------------
 
-While record_enable and STATUS.cfg_loaded are set and the sweep is done, every
-miss leaving the FIFO is appended to the open history line. Lines are allocated and written as in
-:doc:`plan`, section History line. Every full line is written once, with exactly
-the twelve misses in the order taken and the header described there, unless it
-is lost. A line is lost only when the open line fills while the previous full
-line still waits for the metadata cache, which happens only when the write queue
-holds sixteen lines or that line's cache slot holds a dirty line. The open line
-is never written, and clearing record_enable leaves it open.
+A miss is recorded while record_enable and STATUS.cfg_loaded are set and the
+startup sweep is done. Lines are allocated and written as in :doc:`plan`,
+section History line. Every full line is written once, with exactly the twelve
+misses in the order taken and the header described there, unless it is lost. A
+line is lost only when the open line fills while the previous full line still
+waits, which happens only when the write queue holds sixteen lines or that
+line's cache slot holds a dirty line. The open line is never written, and
+clearing record_enable leaves it open.
 
-The miss whose count among recorded misses since the last reset is a multiple of
-2^k is sampled and recorded in the index with its own history position.
+The recorded miss whose count among recorded misses since the last reset is a
+multiple of 2^k is sampled and recorded in the index with its own history
+position. The count runs modulo 128, so a change of k keeps to the same misses.
 
 Every prefetch address is the entry that a history line holds at a position
 after a trigger. The trigger is a miss whose index entry points to a history
-entry equal to that miss, and the stream continues in order through the entries
-of that line and the lines that the chain headers name. A stream issues each
-position once. A stream never issues beyond the rules of :doc:`plan`, section
-Replay engine, so it never issues an entry of the open line, of a line with
-another generation, or after a break. Within one pass of a repeating sequence no
-address is prefetched twice by streams that follow the same history.
+entry equal to that miss, in a line of the pass being recorded, and the stream
+continues in order through the entries of that line and the lines that the
+chain headers name. A stream never issues beyond the rules of :doc:`plan`,
+section Replay engine, so it never issues an entry of the open line, of a line
+with another generation, or after a break. A stream issues each position at most
+once, and no stream starts at a position that a live stream has issued or
+expects. Within one pass of a repeating sequence no address is prefetched twice
+by streams that follow the same history. Coverage is not complete, because
+entries can be skipped at a line end (about 91% are prefetched with two
+interleaved streams), and a test must not expect every successor.
 
 On index and metadata hits, with a free line register, a free stream slot and
 ``mc_pf_ready`` high, the first prefetch after a trigger miss is valid at most
@@ -547,46 +594,69 @@ Requests that meet
 
    * - Meeting
      - Outcome
-   * - lookup and an update or swap of the same index set, in the same or
-       consecutive cycles
-     - The lookup sees the newest entry. An update queued by an earlier miss,
-       even one cycle earlier, and a write in the lookup's cycle 1 are forwarded.
+   * - lookup and an update of the same index set, in the same or consecutive
+       cycles
+     - The lookup sees the newest queued update of the set, then the entry
+       written in its cycle 1, then the SRAM data. An update queued by the miss
+       one cycle earlier is seen.
    * - two sampled misses on one set
      - Updates are written in the order of the misses. The second replaces the
        first, and the first is its victim only if the tags differ.
+   * - sampled miss and a stream confirmation
+     - The sampled miss still reads the index for its victim, and the read
+       counts as a lookup only if the miss was not confirmed.
    * - swap and update of the same set
-     - An update queued or written after the fetch was asked for cancels the
-       swap, and the bucket is not written.
+     - An update queued in or after the fetch's request cycle, or waiting in
+       the queue when the swap is decided, cancels the swap, and the bucket is
+       not written.
+   * - swap and lookup of the same set
+     - The swap waits while the lookup is in cycle 1 or presents its bucket
+       request.
+   * - bucket request and the next miss's update of the same set
+     - The request is cancelled.
    * - two operations on one bucket
-     - One at a time. A later eviction of that set waits, and a later fetch is
-       dropped and counted. Operations on different sets are in any order.
-   * - lookup and packer write on one cache slot, same cycle
-     - The packer write takes the port. The lookup is dropped and counted in
+     - One at a time. A later eviction of that set waits and holds back the
+       evictions behind it, and a later fetch is dropped and counted.
+       Operations on different sets are in any order.
+   * - eviction and fetch for the last merge buffer
+     - The eviction takes it, and the fetch is dropped and counted.
+   * - lookup and any other metadata cache access, same cycle
+     - The other access takes the port. The lookup is dropped and counted in
        md_lookups_dropped.
-   * - lookup into the open line
+   * - lookup into the open line, or at offset 12 to 15
      - No stream and no read.
-   * - fill and packer write on one slot
-     - The fill goes first, then the packer's line replaces it. A fill into a
-       dirty slot, or of a line the slot already holds, is not written, but its
-       data still serves the request.
+   * - packer write and a dirty line in its slot
+     - The packer write waits until the line has been read for its DRAM write.
+   * - fill and a dirty slot, or a line pushed for writing after its read
+     - The fill is not written into the cache. Its data still serves the
+       request, which rejects it by generation where the line has changed.
    * - chain read and fill or packer write on one slot
      - The fill or packer write goes first, and the chain read sees its result.
+   * - allocation read and chain read, same cycle
+     - The allocation read is queued, and the chain read retries.
    * - two reads of one line
-     - The second is not sent. A chain read retries, an allocation read is
-       dropped.
+     - The second is not sent. A chain read retries, and an allocation read is
+       dropped and counted in md_misses_dropped.
    * - write and read of one history line
      - The read is not presented while the write waits or is presented. A
        dirty line stays in the cache until its write is accepted.
+   * - allocation or chained line from a return, and a cache result, same cycle
+     - The cache result is used. The allocation is dropped and counted in
+       allocations_dropped, and the chained line is asked for again.
+   * - one miss equal to the expected address of several streams
+     - Only the lowest-numbered stream is confirmed.
+   * - allocation at a position inside a live stream's range
+     - No stream starts. The range runs from the expected to the issue
+       position, inclusive and with wrap.
+   * - allocation with every stream live
+     - The stream least recently confirmed or allocated is replaced.
    * - return and read tag
-     - A tag is reused only after its return. A return on a tag with no read
-       outstanding is dropped and counted.
+     - A tag is reused only after its return.
    * - configuration write during traffic
-     - Wait states while a transfer is in flight. clk_mc applies whole
-       configurations, each at one edge.
-   * - read return during the quiet period
-     - Dropped and counted. No read is presented in that period.
+     - Wait states as in AHB-Lite. clk_mc applies whole configurations, each at
+       one edge.
    * - prefetch back-pressure
-     - The request holds, streams stop at nine outstanding, misses and
+     - The requests hold, streams stop at nine outstanding, and misses and
        confirmations carry on.
    * - metadata yield
      - No new command. Recording carries on, lines wait dirty in the cache, and
@@ -595,12 +665,13 @@ Requests that meet
 Resets
 ------
 
-Each reset pin is asynchronous. Its assertion and release take effect at the
-second or third rising edge of each receiving clock, and until then the ports
-behave normally. No port accepts a transfer while the logic behind it is in
-reset, and a reset of one domain alone causes no transfer in another. The
-minimum lengths are 20 ns for ``rst_mesh_n``, 40 ns for ``rst_mc_n`` and 40 ns
-for ``rst_fab_n``.
+Each reset pin is asynchronous. Its assertion acts at the third rising edge of
+each receiving clock after the pin falls, or the fourth when the synchronizer
+goes metastable, and until then the ports behave normally. Its release acts the
+same way. No port accepts a transfer while the logic behind it is in reset, and
+a reset of one domain alone causes no transfer in another. Each pin must stay
+low for at least its minimum length, given in :doc:`integration`, section
+Resets.
 
 .. list-table:: Ports in reset
    :header-rows: 1
@@ -609,8 +680,9 @@ for ``rst_fab_n``.
    * - Port
      - Behaviour
    * - ``mesh_miss_ready``
-     - Low from at most three clk_mesh edges after ``rst_mesh_n`` or ``rst_mc_n``
-       falls until at least ten clk_mesh edges after both are high.
+     - Falls at the third clk_mesh edge after ``rst_mesh_n`` or ``rst_mc_n``
+       falls (fourth with metastability). Rises at the eleventh clk_mesh edge
+       after both are high (twelfth with metastability).
    * - mesh link contents
      - Misses taken but not yet out of the FIFO when the clk_mc side stops are
        discarded. They are the last misses taken before the reset, at most
@@ -618,14 +690,11 @@ for ``rst_fab_n``.
        a gap there with no break.
    * - ``mc_pf_valid``, ``mc_md_valid``
      - Low from the edge at which the clk_mc reset takes effect, with or without a
-       transfer, and low until STATUS.cfg_loaded is set and the sweep is done.
+       transfer, and ``mc_md_valid`` stays low as Metadata port states.
    * - read return
-     - Ignored during reset. For 1,024 clk_mc cycles after the release no read
-       is presented and every return is dropped and counted.
-   * - startup
-     - The index and tag sweep runs for 2,048 clk_mc cycles after the release.
+     - Ignored during reset, and dropped in the quiet period.
    * - AHB-Lite
-     - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY during the clk_fab reset.
+     - As in AHB-Lite. Counters and STATUS read zero as in Registers.
 
 .. list-table:: Reset of one domain alone, at the ports
    :header-rows: 1
@@ -643,7 +712,8 @@ for ``rst_fab_n``.
        STATUS.cfg_loaded is set. DRAM contents are kept.
    * - ``rst_fab_n``
      - Registers return to their reset values, which clk_mc takes when they
-       arrive. Until then cfg_loaded is clear. Counters keep counting.
+       arrive. Until then cfg_loaded and the enables are clear in clk_mc.
+       Counters keep counting.
 
 Workload figures
 ----------------

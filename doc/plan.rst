@@ -14,18 +14,18 @@ Data flow
 ---------
 
 A miss enters from the mesh stop on the north edge and crosses into clk_mc
-through the ingress FIFO. The sampler compares it with the address that every
-live stream expects next. A miss that a stream expects confirms that stream and
-is not looked up. Every other miss is hashed and looked up in the index cache,
-and a hit gives a history pointer. The metadata cache reads the history line
-that holds the pointer, and the replay engine checks that the entry at the
-pointer equals the miss, starts a stream and issues the entries that follow as
-prefetch requests on the south edge. In parallel the history packer appends
-every miss to the open history line and hands each full line to the metadata
-cache, where it stays until the metadata scheduler has written it to DRAM. The
-scheduler also reads the history lines that streams need and the index buckets
-that the index backing merges. Configuration and status are on AHB-Lite at the
-west edge.
+through the ingress FIFO. The replay engine compares it with the address that
+every live stream expects next, and a miss that a stream expects confirms that
+stream and is not looked up. Every other miss is hashed and looked up in the
+index cache, and a hit gives a history pointer. The metadata cache reads the
+history line that holds the pointer, and the replay engine checks that the entry
+at the pointer equals the miss, starts a stream and issues the entries that
+follow as prefetch requests on the south edge. In parallel the history packer
+appends every miss to the open history line and hands each full line to the
+metadata cache, where it stays dirty until the metadata scheduler has written it
+to DRAM. The scheduler also reads the history lines that streams need and the
+index buckets that the index backing merges. Configuration and status are on
+AHB-Lite at the west edge.
 
 .. list-table:: Units
    :header-rows: 1
@@ -54,7 +54,7 @@ west edge.
    * - Metadata cache
      - ``tpf_metadata_cache``
      - clk_mc
-     - 256 direct-mapped lines, dirty lines, one port arbiter, entry select
+     - 256 direct-mapped lines, dirty bits, one port arbiter, entry select
    * - Replay engine
      - ``tpf_replay_engine``
      - clk_mc
@@ -66,14 +66,16 @@ west edge.
    * - Configuration
      - ``tpf_config``
      - clk_fab, clk_mc
-     - AHB-Lite slave, registers, configuration and status crossings
+     - AHB-Lite slave, registers, counters, configuration and status crossings
    * - Clock and reset cells
      - ``tpf_clock_mux``, ``tpf_clock_gate``, ``tpf_reset_sync``, ``tpf_sync``
      - all
      - scan clock mux, ICG, reset synchronizer, two-stage synchronizer
 
-STREAMS is 16 and may be set between 8 and 16 after the first synthesis, to come
-nearest 50,000 cells. The replay buffer has room for 16.
+STREAMS is 8. The first synthesis with 16 streams gave 73,060 cells (13,945
+flops, 19,321 um² with macros), and 8 is the value within the allowed 8 to 16
+that comes nearest 50,000 cells, about 11,000 cells fewer. The replay buffer
+keeps room for 16 streams.
 
 Lookup pipeline
 ---------------
@@ -90,12 +92,14 @@ for registers that placement may call for.
      - Work
    * - 0
      - FIFO output register, compare with every stream's expected address, hash to
-       set and tag, set match against the update queue, index SRAM address
+       set and tag, set match against the update queue, index port choice and
+       SRAM address, history position of the miss
    * - 1
      - index SRAM data, tag compare, forward of a newer entry for the set, hit and
-       26-bit history pointer registered
+       26-bit history pointer registered, victim of a sampled miss
    * - 2
-     - tag array and four data banks addressed with the pointer's line
+     - tag array and four data banks addressed with the pointer's line, bucket
+       request of an unsampled index miss
    * - 3
      - tag compare, open-line check, twelve-way select of the trigger entry and its
        successors, trigger check (entry equals the miss)
@@ -105,18 +109,10 @@ for registers that placement may call for.
    * - 5
      - ``mc_pf_valid`` driven from the prefetch output register
 
-In cycle 0 the index port does one of three things. It reads for the miss if the
-miss needs a lookup. It writes the head of the swap input or of the update queue
-(a swap first) if the miss was confirmed by a stream or no miss arrived. If the
-update queue is full and no lookup has been displaced in the last 2^k lookups,
-the write takes the port in place of the lookup, and that miss is treated as an
-index miss and counted as displaced. The sampled miss is never displaced, so the
-displacement moves to the next miss. The miss stream never stalls for the index.
-
-The forward in cycle 1 replaces the SRAM data with the newest entry for the same
-set among the update queue and the write of the current cycle. Two misses on one
-set in consecutive cycles therefore see each other. The SRAM access, the 12-bit
-compare and the 2:1 forward mux are fixed to cycle 1.
+The stream compare of cycle 0 arrives late, so the index port access for a
+confirmed and for an unconfirmed miss are both prepared, and the compare only
+selects between them. The SRAM access, the 12-bit compare and the 2:1 forward
+mux are fixed to cycle 1.
 
 Hash
 ~~~~
@@ -131,18 +127,62 @@ The set and tag are formed from the 40-bit line address ``a`` as follows.
 Two addresses can share a set and tag. The trigger check of cycle 3 removes such
 aliases, because a stream starts only where the history entry equals the miss.
 
-Index cache and update queue
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Index cache
+~~~~~~~~~~~
 
 The index cache holds one entry per set in the 2048x39 macro: valid (bit 38),
 tag (bits 37:26) and history pointer (bits 25:0). The pointer is a 22-bit line
-and a 4-bit entry offset. One recorded miss in 2^k is sampled (k is
-``sample_shift``, default 5). A sampled miss always gets a lookup, even when a
-stream confirms it, because the lookup gives the entry that the update replaces.
-It queues an update of its set with its tag and its own history position. When
-the update's tag differs from the valid entry that it replaces, that entry is the
-victim and goes to the index backing. The update queue has four entries, and a
-sample that finds it full is dropped and counted.
+and a 4-bit entry offset. After a clk_mc reset the sweep writes a zero entry to
+every set, one per cycle for 2,048 cycles, and the index port does nothing else
+meanwhile.
+
+A miss is looked up while replay_enable and STATUS.cfg_loaded are set and the
+sweep is done. A miss is sampled when it is recorded (see History line) and its
+count among the misses recorded since the reset is a multiple of 2^k, where k is
+``sample_shift`` and the count runs modulo 128. Sampling does not depend on
+replay_enable. A sampled miss always reads the index, even when a stream
+confirms it, because the read names the entry that its update replaces. That
+read is a lookup only when the miss is unconfirmed and lookups are on.
+
+In cycle 0 the index port serves the first of the following that applies.
+
+.. list-table:: Index port in cycle 0
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Order
+     - Access
+     - Condition
+   * - 1
+     - sweep write
+     - the startup sweep runs
+   * - 2
+     - read for the miss
+     - the miss is sampled, or it is looked up, unconfirmed and not displaced
+   * - 3
+     - swap write
+     - a swap is waiting and may be written (see Index backing)
+   * - 4
+     - write of the update queue head
+     - the head's victim is known
+
+A lookup is displaced when the update queue is full, its head is ready and at
+least 2^k misses have read the index since the last displacement. The head
+write then takes the port, and the miss is treated as an index miss and counted
+in lookups_displaced. The read count starts saturated after a reset. A sampled
+miss is never displaced, because a sample that finds the queue full is dropped.
+The miss stream never stalls for the index.
+
+A sampled miss queues an update of its set with its tag and its own history
+position at the end of cycle 0, and the update takes its victim from the read at
+the end of cycle 1. The victim is the entry that the update replaces, when that
+entry is valid and has another tag. A sample that finds four updates in the
+queue in its cycle 0 is dropped and counted in samples_dropped.
+
+The forward of cycle 1 takes, in order of priority, the newest queued update of
+the set, then the entry written in that cycle, then the SRAM data. A lookup
+therefore sees the index as it stood in its cycle 0, with every update that an
+earlier miss has queued.
 
 Index backing
 ~~~~~~~~~~~~~
@@ -161,19 +201,39 @@ A bucket holds eight entries in the index cache's format, newest first.
    * - 64j+63 : 64j+39
      - zero
 
-An eviction reads the bucket, puts the victim in front of the old entries, keeps
-the first eight and writes the bucket back. An index miss that was not sampled
-asks for a bucket fetch with its set, tag and the set's current entry. If the
-returned bucket holds a valid entry with that tag, and no update or swap has been
-written to or queued for that set since the request, the entry is swapped into
-the index cache and the bucket is written back as the current entry (if valid)
-followed by the old entries without the swapped one. Otherwise nothing is
-written back. Evictions wait in a four-entry buffer, and each operation holds
-one of the two 512-bit merge buffers from its read until its write is accepted.
-Only one operation per set is in flight. A fetch that finds both merge buffers
-busy or its set busy is dropped and counted, and so is a victim that finds the
-eviction buffer full. With ``index_enable`` clear, no index traffic is made and
-victims are dropped without a count.
+Every bucket operation holds one of two 512-bit merge buffers from its read
+until the controller accepts its bucket write, or until it ends without one. Its
+set is busy for that whole time, and only one operation per set is in flight.
+When an eviction and a fetch want a free merge buffer in the same cycle, the
+eviction takes it.
+
+An eviction is offered by the sampler for one cycle, the cycle after the update
+write that made its victim. It is lost and counted in index_commands_dropped if
+the four-entry eviction buffer is full. Evictions leave the buffer in order, and
+one whose set is busy holds back those behind it. An eviction reads the bucket,
+puts the victim in front of the old entries, keeps the first eight and writes
+the bucket back.
+
+A bucket fetch is asked for only by a lookup that misses the index, is not
+sampled and finds index_enable set, because a sampled miss queues its own entry
+for the set. The request carries the set, the tag and the set's entry after the
+forward, and is presented for one cycle in cycle 2. It is lost and counted if
+the backing cannot take it then, which happens when no merge buffer is free or
+the set is busy. It is cancelled when the next miss queues an update of the same
+set. The returned bucket is merged as if the swap were taken: the entry with the
+tag is removed and the request's entry, if valid, goes in front. A bucket
+without the tag ends the operation with no write.
+
+The swap then goes to the sampler, which writes it into the index cache and lets
+the merged bucket be written back. A swap is stale, and writes neither the index
+cache nor the bucket, if an update of its set was queued in or after the request
+cycle. A swap whose set has an update waiting in the queue is refused in the
+same way. A swap is not written in the cycle 1 of a lookup of its set, nor while
+a bucket request of its set is presented, since that lookup has already read the
+entry that the swap replaces. The sampler decides no swap during the sweep.
+
+With index_enable clear no fetch is asked for and no eviction is offered, and an
+eviction still offered as the bit clears is discarded without a count.
 
 History line
 ~~~~~~~~~~~~
@@ -199,20 +259,25 @@ header. History lines form a circular region of ``hist_size`` lines at
    * - 511:490
      - next line, the line allocated after this one
 
-The packer allocates lines in order from 0. The line after n is n + 1, or 0 when
-n + 1 is at least ``hist_size``, and the generation (modulo 32) increases by one
-at each return to line 0. After a reset of clk_mc the packer starts at line 0
-with generation 0. The packer holds the open line and one full line that waits
-for the metadata cache. If the open line fills while the full line still waits,
-the open line is discarded and counted, its number is used again for the next
-line, and that line's header has break set.
+A miss is recorded while record_enable and STATUS.cfg_loaded are set and the
+startup sweep is done. The packer gives the recorded miss its history position
+in cycle 0. It allocates lines in order from 0. The line after n is n + 1, or 0
+when n + 1 is at least ``hist_size`` (values below 2 act as 2), and the
+generation (modulo 32) increases by one at each return to line 0. After a reset
+of clk_mc the packer starts at line 0 with generation 0.
+
+The packer holds the open line and one full line. The full line is offered to
+the metadata cache only while the scheduler's write queue has room, and it waits
+while its cache slot holds a dirty line. If the open line fills while the full
+line still waits, the open line is discarded and counted in lines_lost, its
+number is used again for the next line, and that line's header has break set.
 
 Metadata cache
 --------------
 
 The metadata cache holds 256 history lines, direct mapped by line bits 7:0. Each
 line is split into four 128-bit quarters, one per data bank, and the 256x34 tag
-array holds its state.
+array holds its tag. The dirty bits are a 256-bit register beside the array.
 
 .. list-table:: Tag entry
    :header-rows: 1
@@ -225,80 +290,120 @@ array holds its state.
    * - 14
      - valid
    * - 15
-     - dirty, the line has not yet been written to DRAM
+     - zero (the dirty bit is held in the register)
    * - 20:16
      - generation from the line's header
    * - 33:21
      - zero
 
-Every full line from the packer is written into the cache as valid and dirty. A
-dirty line is never replaced, so the packer's write waits while its slot holds a
-dirty line. The scheduler reads a dirty line through the cache port when it is
-about to issue its write, and the same access clears the dirty bit. A fill from a
-read return writes the slot only if the slot is not dirty and does not already
-hold that line. The fill's data still goes to whoever asked for the line.
-
 The tag array and the four banks are single-port and are accessed together, one
 line per cycle. One arbiter grants the port in this order: a fill, a packer
 write, a write-back read for the scheduler, a chain read, a lookup from cycle 2.
-A lookup that loses the port is dropped and counted, since the pipeline never
-stalls. A fill is never held, because it is registered at the pin and takes the
-port in the next cycle.
+A lookup that loses the port is dropped and counted in md_lookups_dropped, since
+the pipeline never stalls. A fill is never held, because it is registered at the
+pin and takes the port in the next cycle.
 
-A lookup whose pointer lies in the packer's open line starts no stream and sends
-no read, because the entries after it are not yet recorded. A lookup that misses
-the tag array sends an allocation read to the scheduler, and the allocation is
-made when the line returns.
+.. list-table:: Port accesses
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Access
+     - Effect
+   * - fill
+     - Writes the slot only if the slot is clean and the read was not marked
+       "no fill" by the scheduler. The data still goes to the requester.
+   * - packer write
+     - Writes the line valid and dirty. It waits while its slot holds a dirty
+       line, so a dirty line is never overwritten.
+   * - write-back read
+     - Reads a dirty line for its DRAM write and clears the dirty bit in the
+       same access. The data is valid two cycles after the grant.
+   * - chain read
+     - Returns hit or miss with the line two cycles after the grant.
+   * - lookup
+     - Selects the trigger entry and its successors in cycle 3.
+
+A lookup starts nothing when its offset is 12 to 15 or its pointer lies in the
+packer's open line, because the entries after it are not yet recorded. A lookup
+that misses the tag array asks the scheduler for an allocation read, and the
+allocation is made when the line returns. A request that the scheduler refuses
+is counted in md_misses_dropped.
+
+After a clk_mc reset the tag array is cleared in 256 cycles. Meanwhile the
+packer waits, lookups are dropped and counted, chain reads miss and fills are
+not written.
 
 Replay engine
 -------------
 
-Every stream holds its expected address, which is the oldest address it has
-issued and not yet seen, or, when it has none outstanding, the next address it
-will issue. The stream also holds the address after that, so that it can be
-confirmed in consecutive cycles. Each stream has eight rows of the 128x64
-replay buffer (rows 8s to 8s + 7 for stream s). They queue the addresses that it
-has issued beyond its expected address, so at most nine are outstanding. A miss
-equal to the expected address confirms the stream, the next queued address
-becomes the expected one, and the stream may issue one more. A miss equal to an
-expected address that was not yet issued is not issued at all.
+Every stream keeps its expected address and the address after it in flops, and
+the rest of its queue in eight rows of the 128x64 replay buffer (rows 8s to
+8s + 7 for stream s). At most nine addresses are outstanding: the expected one,
+the one after it and up to seven queued rows. A miss equal to the expected
+address confirms the stream, and only the lowest-numbered matching stream is
+confirmed. The confirmation moves the next address into expected at the end of
+cycle 0 and reads the next queue row in the same cycle, so a stream that is
+confirmed by a miss in every cycle keeps up. A confirmation reloads the stream's
+chain depth.
 
 An allocation starts from a trigger hit of cycle 3 or from the return of an
 allocation read, and goes through these steps.
 
-#. The successors in the line after the trigger are compared with the misses
-   that left the FIFO in the four cycles after the trigger. The matching run at
-   the front is skipped, so that the stream starts level with the misses.
-#. If the first remaining position lies between a live stream's expected
-   position and its fetch position, inclusive, no stream starts.
-#. A free stream is taken, the lowest first. If none is free, the stream with the
-   oldest confirmation or allocation is replaced.
-#. A line register is loaded with the line. If both are busy, the allocation is
-   dropped and counted.
-#. The first remaining successor goes straight to the prefetch output register
-   and becomes the expected address. The writer moves the rest into the prefetch
-   port and the stream's queue at one a cycle.
+#. Only a line of the pass being recorded can start a stream: a line before the
+   packer's open line with the open generation or, once the region has wrapped, a
+   line after it with the generation before.
+#. For a trigger hit, the first four successors are compared, in any order, with
+   the four misses that left the FIFO after the trigger, and the stream starts
+   after the furthest successor seen. An allocation from a return skips this
+   step.
+#. If the first position to issue lies between a live stream's expected
+   position and its issue position, inclusive and with wrap, no stream starts.
+#. A line register must be free in that cycle, or the allocation is dropped and
+   counted in allocations_dropped. An allocation from a return that meets a
+   cache result in the same cycle is dropped and counted too.
+#. The lowest free stream is taken. If none is free, the stream least recently
+   confirmed or allocated is replaced.
+#. The first successor goes straight to the prefetch output register and becomes
+   the expected address. The writer moves the rest into the prefetch port and
+   the stream's queue at one a cycle.
 
-Two 512-bit line registers feed one queue writer. A stream asks for its next line
-when it holds no line register or four or fewer entries remain in its own, it
-has no chain read outstanding and a line register is free. The chain read goes to the
-metadata cache port, and a miss there goes to the scheduler. When the line
-arrives it loads the free line register at offset 0. A result that finds both
-line registers busy is discarded and asked for again.
+Two 512-bit line registers feed one queue writer. A stream asks for its next
+line when six or fewer entries remain in its line register, its queue has room
+and no chain read of its own is outstanding. A stream that waits for
+confirmations keeps at most one line register. The chain read goes to the
+metadata cache port, and a miss there goes to the scheduler, which may refuse it
+until it can queue it. The chained line is loaded at offset 0, after the same
+four-miss compare against the stream's recent misses. A chained line that
+arrives from a return in the same cycle as a cache result is asked for again.
+
+When a stream has nothing outstanding, an entry equal to the current miss is
+skipped and not issued, so a stream that fell behind catches up by one entry.
 
 A chain ends, and the stream issues nothing beyond its current line, when one of
 these holds.
 
-* The next line is the packer's open line.
+* The next line is the packer's open line, or lies beyond it before the region
+  has wrapped.
 * The next line's header has a generation other than the current one, or the
-  current one plus one where the chain returns to line 0.
-* The next line's header has break set.
+  current one plus one where the chain returns to line 0. A count of 0 reads as
+  such a mismatch.
+* The next line's header has a count below 12 or break set.
 * The stream has taken ``chain_depth`` links (0 counts as 1) since it was
   allocated or last confirmed.
 
-A stream whose chain has ended becomes free when its last issued address is
-confirmed. Clearing ``replay_enable`` frees every stream. A prefetch already in
-the output register stays there until it is accepted.
+A stream is freed when its chain has ended and its last issued address has been
+confirmed, or when it has been neither confirmed nor allocated during two
+successive 64-cycle windows, which is 64 to 128 idle cycles. Clearing
+replay_enable frees every stream.
+
+The prefetch port has two waiting slots ahead of the output register.
+``mc_pf_ready`` drives only the load enable of the output register, the slot
+read pointer and an acceptance toggle, 44 flops in all.
+
+The two line registers limit coverage when several streams run interleaved. At
+the end of each line a stream can wait for a free register, and then about one
+entry per stream per line is skipped instead of issued. With two interleaved
+streams about 91% of the successors are prefetched.
 
 Metadata scheduler
 ------------------
@@ -306,57 +411,156 @@ Metadata scheduler
 The scheduler owns the controller's metadata port. It holds a read queue of eight
 (allocation, chain and bucket reads), a write queue of sixteen dirty history
 lines, the bucket writes of the index backing, and a miss table of sixteen
-entries indexed by read tag. A read for a line already in the miss table is not
-sent again. A chain read then retries later and an allocation read is dropped.
+entries indexed by read tag. The port rules that a test checks (spacing, yield,
+startup and quiet period, tags) are in :doc:`interface`, section Metadata port.
 
-It issues at most one command in any four consecutive clk_mc cycles, which is
-12.8 GB/s. Stream reads come first, then history writes, then index traffic.
-History writes move above stream reads while twelve or more lines wait. A command
-to the same DRAM row (command address shifted right by ``row_shift``) as the last
-issued one is taken ahead of this order, for at most ``batch_limit`` commands in a
-row. No new command is presented while ``mc_dq_level`` is above
-``dq_threshold``. A read is issued only with a free tag, the lowest first,
-because returns are never back-pressured. After a reset of clk_mc the scheduler
-issues no read, and drops every return, for 1,024 clk_mc cycles. The
-controller's longest read latency is below that, so no return of a read issued
-before the reset is taken for a new one.
+.. list-table:: Line rules
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Rule
+   * - read request
+     - At most one request enters the read queue per cycle, an allocation read
+       before a chain read, and the chain read retries.
+   * - read of a line already held
+     - Refused when the line is in the read queue, the miss table or the write
+       queue, in the write being prepared or presented, or pushed in that cycle.
+       A chain read retries and an allocation read is dropped and counted in
+       md_misses_dropped.
+   * - packer push
+     - Refused while a read of the line is chosen or presented. A push marks
+       every queued or outstanding read of its line "no fill", and a queued read
+       so marked stays queued until no history write waits.
+   * - history write
+     - Reads its line through the cache port, which clears the dirty bit, and
+       holds the data until the transfer. From that read until the controller
+       accepts the write, no read of the line is issued.
+
+A command is chosen only while the port is idle, from four class heads in this
+order: stream reads, history writes, bucket writes, bucket reads. Each class is
+served in arrival order. History writes go first while twelve or more wait. A
+head in the same DRAM row (address shifted right by ``row_shift``) as the last
+command goes first while fewer than ``batch_limit`` commands have been taken in
+a row for a row match, and 0 turns this off. A read takes the lowest free tag
+when it is chosen.
+
+The read return is captured at the pins in every cycle and routed by the miss
+table in the next: a history line to the cache fill and to its allocation or
+chain requester, a bucket to its merge buffer.
 
 Metadata budget
 ~~~~~~~~~~~~~~~
 
-At one miss and one prefetch per cycle the port carries the following commands
-per 1,000 clk_mc cycles, against 250 available.
+A read can follow the previous transfer after four cycles and a write after
+five, because the write first reads its line from the cache. At one miss and one
+prefetch per cycle, with every chain read missing the cache, the port carries
+the following per 1,000 clk_mc cycles.
 
 .. list-table:: Metadata budget
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 40 30 15 15
 
    * - Traffic
      - Rate
      - Commands
+     - Cycles
    * - history writes
      - one line per 12 misses
      - 83
-   * - chain reads, all missing the cache
+     - 417
+   * - chain reads
      - one line per 12 prefetches
      - 83
-   * - evictions at k = 5, each a read and a write
-     - 31.25 samples, 2 commands each
+     - 333
+   * - evictions at k = 5, a read and a write each
+     - 31.25 samples
      - 63
-   * - bucket fetches
-     - what remains
-     - 21
+     - 281
    * - total
-     - one command per 4 cycles
-     - 250
+     -
+     - 229
+     - 1,031
 
-Evictions arrive once per 32 cycles. Two merge buffers, each held for a bucket
-round trip, keep up while the round trip is at most 64 cycles. Beyond that, or
-when the budget is spent, index traffic is dropped and counted.
+The commands stay within one in four cycles on average. With five cycles per
+write, history writes and chain reads take 750 cycles and leave 250 for index
+traffic, room for about 27 evictions and no bucket fetches. Index traffic has the lowest priority, so it is
+the traffic that is dropped and counted. Chain reads that hit the metadata cache
+free the room for the rest. Evictions arrive once per 32 cycles, and two merge
+buffers keep up while the bucket round trip is at most 64 cycles.
 
 At one miss per cycle a line fills every 12 cycles. A yield of 100 cycles leaves
 at most nine lines waiting, which is below the twelve that raise writes above
-reads and well inside the sixteen of the write queue, so no line is lost.
+reads and inside the sixteen of the write queue, so no line is lost.
+
+Protocol models
+---------------
+
+The ordering of history lines and buckets is a main job of the block, so two
+Murphi models checked it before the RTL was written. ``make model`` runs them
+outside CI through ``model/run.sh``, which generates each verifier with rumur,
+compiles it with ``-O2 -mcx16``, allows 300 s per model and fails on an error, a
+time-out or a counterexample that no longer appears. ``model/README.rst``
+describes the models and lists each counterexample with its stimulus.
+
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 16 32 22 30
+
+   * - Model
+     - Covers
+     - Size
+     - Leaves out
+   * - ``history_protocol.m``
+     - packer, metadata cache with dirty bits, scheduler queues, held write and
+       miss table, a controller that returns in any order and at any delay,
+       index backing, one ``rst_mc_n`` pulse
+     - three lines in two cache slots, two read tags, one entry per queue, two
+       sets with two-entry buckets, three index entries, 4.6 million states
+     - timing (spacing, row batching, priorities and yield are arbitrary
+       delay), the update queue, a second write of one line, bucket overflow,
+       more than one reset, and the quiet period, which is taken as waiting for
+       every old return
+   * - ``lookup_pipeline.m``
+     - cycles 0 and 1 of the index port, displacement (k = 1), the forward, the
+       four-entry update queue, victims, swaps from the backing
+     - two sets, two tags, five entries, 1.1 million states
+     - stream match, hash and history position, which are inputs
+
+The first model checks that a valid cache line is the DRAM copy or the newest
+packer copy, that a dirty line is kept until its write, that an index entry is
+held in one place at most, that each set and read tag has one owner, and that
+every queue, read and merge buffer can drain. The second compares every lookup
+with a sequential index and checks the queue order and each write's victim.
+
+.. list-table:: Rules settled by the models
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Section
+   * - a packer write waits while its slot holds a dirty line
+     - Metadata cache
+   * - a packer push marks reads of its line "no fill"
+     - Metadata scheduler
+   * - no read of a line between its write-back read and the accepted write
+     - Metadata scheduler
+   * - a second read of a line is not sent
+     - Metadata scheduler
+   * - a set stays busy until its bucket write is accepted
+     - Index backing
+   * - an update makes a fetch of its set stale, and a stale swap writes nothing
+     - Index backing
+   * - forward priority: queued update, entry written, SRAM data
+     - Index cache
+   * - a swap whose set has a queued update is refused
+     - Index backing
+   * - fetches only from unsampled misses, samples only from reads
+     - Index cache, Index backing
+   * - an eviction waits while its set is busy, and a fetch for it is dropped
+     - Index backing
+   * - the controller returns the data of every earlier accepted write
+     - :doc:`integration`, section Controller
 
 Memories
 --------
@@ -458,76 +662,26 @@ synchronously, because the ASAP7 scan flops have no asynchronous reset.
 Two crossings are reset from either of their pins. The ingress FIFO takes
 ``rst_mesh_n`` and ``rst_mc_n`` combined, and the configuration and status
 crossings take ``rst_fab_n`` and ``rst_mc_n`` combined. Each combined reset is
-synchronized into both of its clocks. A side whose crossing reset asserts stops
-its port and its handshake at once and clears its pointers or toggles eight of
-its own cycles later, so the other side has stopped before it sees them change.
-Its port starts again eight cycles after the release.
-
-.. list-table:: Reset of one domain alone
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Reset
-     - Effect
-   * - ``rst_mesh_n``
-     - The FIFO is emptied on both sides. Misses that it held are lost and are
-       not recorded. Everything in clk_mc carries on.
-   * - ``rst_mc_n``
-     - All clk_mc state is cleared, including streams, queues, the packer's
-       lines and every dirty line not yet written. The FIFO is emptied, the
-       configuration crossing restarts and the configuration is sent again. The
-       index cache and tag array are swept and the quiet period runs. DRAM keeps
-       the history and the index table.
-   * - ``rst_fab_n``
-     - The registers return to their reset values and the configuration crossing
-       restarts. clk_mc stops recording, replay and metadata commands until the
-       reset values have arrived. Counters keep counting.
-
-A reset must be held long enough for the slowest clock that it reaches to pass
-the assertion synchronizer (three edges), wait the eight cycles before the clear
-and make the clear (one edge). That is twelve periods, which the specification
-rounds up to sixteen as margin. The eight-cycle wait covers the other side's
-assertion, at most three of its periods, which is at most six clk_mc cycles when
-the other side is clk_fab.
-
-.. list-table:: Minimum reset length
-   :header-rows: 1
-   :widths: 16 36 16 16 16
-
-   * - Pin
-     - Reaches
-     - Slowest clock
-     - Needed
-     - Minimum
-   * - ``rst_mesh_n``
-     - clk_mesh, FIFO on both sides
-     - clk_mc
-     - 15 ns
-     - 20 ns
-   * - ``rst_mc_n``
-     - clk_mc, FIFO and configuration crossing on both sides
-     - clk_fab
-     - 30 ns
-     - 40 ns
-   * - ``rst_fab_n``
-     - clk_fab, configuration crossing on both sides
-     - clk_fab
-     - 30 ns
-     - 40 ns
+synchronized into both of its clocks. Each side stops its port and its handshake
+at the edge where its synchronized crossing reset first acts, clears its
+pointers, toggles and synchronizer stages eight of its own cycles later, and
+holds its port for eight cycles after the release. The other side has therefore
+stopped before it can see a pointer or toggle change. The minimum reset lengths
+and their derivation are in :doc:`integration`, section Resets, and the effect
+of each reset at the ports is in :doc:`interface`, section Resets.
 
 Startup
 ~~~~~~~
 
-After ``rst_mc_n`` is released, the sampler clears the index cache and the tag
-array with a sweep of one set per cycle, 2,048 cycles for the index and 256 for
-the tags, and every lookup is an index miss meanwhile. The configuration side
-sends the whole configuration again after either reset, and clk_mc keeps
-recording, replay and metadata commands off until it has arrived
-(``cfg_loaded``) and the sweep is done. The sweep is needed because SRAM
-contents and valid bits survive a reset. Without it, an old index entry could
-start a stream in history from before the reset, and chain reads, which have no
-trigger check, would follow it. Chains also end at the packer's open line and on a generation
-mismatch, so a stream never runs from the new history into the old.
+After ``rst_mc_n`` is released, the index sweep and the tag clear run (see
+Index cache and Metadata cache). The configuration side sends the whole
+configuration again after either reset, and clk_mc keeps recording, replay and
+metadata commands off until it has arrived (STATUS.cfg_loaded) and the sweep is
+done. The sweep is needed because SRAM contents and valid bits survive a reset.
+Without it, an old index entry could start a stream in history from before the
+reset, and chain reads, which have no trigger check, would follow it. Chains
+also end at the packer's open line and on a generation mismatch, so a stream
+never runs from the new history into the old.
 
 Crossings
 ~~~~~~~~~
@@ -613,8 +767,8 @@ Port budgets count from the mean clock arrival at the port registers. The read
 return leaves 1,250 - 625 - 35 = 590 ps for the input buffer, wire and setup, so
 its 512 registers sit in a band along the south edge and the fan into four banks
 and the entry select starts a cycle later. ``mc_pf_ready`` and ``mc_md_ready``
-drive only the load enables of their own output registers (41 and 558 flops),
-inside the same 590 ps. Outputs to the controller have 1,250 - 500 - 35 = 715 ps,
+drive only the load enables of their own output registers (44 flops and the
+``mc_md_valid`` flop), inside the same 590 ps. Outputs to the controller have 1,250 - 500 - 35 = 715 ps,
 the mesh input 909 - 410 - 25 = 474 ps and AHB-Lite 2,500 - 1,375 - 60 = 1,065 ps.
 
 Floorplan
@@ -624,8 +778,8 @@ The outline follows from the starting utilization of 53% and an aspect ratio of
 1.6. Standard cells entering placement, with scan flops and taps, are estimated
 at 6,600 um², and the macros take 9,661 um². The core is therefore
 16,261 / 0.53 = 30,680 um², and 1.6 W² = 30,680 gives W = 138.5 um and
-H = 221.6 um, about 140 x 220 um. The first synthesis confirms the cell area.
-The outline is fixed at RTL freeze, and until then its figures are estimates.
+H = 221.6 um, about 140 x 220 um. The outline is fixed at RTL freeze from the
+synthesized cell area with STREAMS = 8, and until then its figures are estimates.
 
 The fakeram macros have all their pins on M4 along the long west edge, so they
 are placed in R0, MX, MY or R180 and never rotated by 90 degrees. The index
