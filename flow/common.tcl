@@ -1,0 +1,83 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TPF_BUILD)
+set_thread_count $::env(TPF_THREADS)
+
+set macro_names {fakeram7_2048x39 fakeram_256x128 fakeram7_256x34 fakeregfile_128x64}
+set halo 5.0
+
+# slow corner libraries, lvt first
+foreach vt {LVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach name $macro_names {
+  read_liberty $platform/lib/NLDM/$name.lib
+}
+
+# settings shared by every stage
+proc stage_settings {sdc} {
+  global platform
+
+  source $platform/setRC.tcl
+  # the platform gives the grid layers no resistance, which stops the grid checks
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_wire_rc -clock -layer M5
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+  read_constraints $sdc
+}
+
+# stop on a constraint that names nothing
+proc read_constraints {file} {
+  set ::unmatched {}
+  foreach command {get_cells get_pins get_ports get_clocks get_lib_cells get_nets} {
+    rename ::$command ::sdc_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::sdc_COMMAND {*}$args]
+      if {[lsearch $args -of_objects] < 0} {
+        foreach pattern [lindex $args end] {
+          if {![llength [::sdc_COMMAND -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+            lappend ::unmatched "COMMAND $pattern"
+          }
+        }
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command {get_cells get_pins get_ports get_clocks get_lib_cells get_nets} {
+    rename ::$command {}
+    rename ::sdc_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $::unmatched]} {
+    error "$file names nothing for: [join $::unmatched {, }]"
+  }
+}
+
+# stop on an unconstrained endpoint, a loop or an unclocked register
+proc check_constraints {{excused {}}} {
+  set report [file join $::build [file rootname [file tail [info script]]]_check_setup.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set lines {}
+  foreach line [split [read [open $report]] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "*unconstrained endpoints*" $line]} continue
+    if {[llength [lmap pattern $excused {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    lappend lines $name
+  }
+  if {[llength $lines]} {
+    puts [join [lrange $lines 0 40] \n]
+    error "check_setup found [llength $lines] lines of problems, see $report"
+  }
+}

@@ -1,0 +1,38 @@
+TPF_BUILD ?= build/tpf
+TPF_RTL ?= rtl
+TPF_THREADS ?= 8
+TPF_OPENROAD = TPF_BUILD=$(TPF_BUILD) TPF_THREADS=$(TPF_THREADS) openroad -no_init -no_splash -exit
+
+# the platform sets its own list, so ours goes on the command line
+TPF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TPF_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  TPF_RTL=$(abspath $(TPF_RTL)) \
+  WORK_HOME=$(abspath $(TPF_BUILD))/orfs \
+  NUM_CORES=$(TPF_THREADS) \
+  DONT_USE_CELLS="$(TPF_DONT_USE)"
+
+.PHONY: synth floorplan place
+
+synth: $(TPF_BUILD)/synth.v
+floorplan: $(TPF_BUILD)/pdn.odb
+place: $(TPF_BUILD)/placed.odb
+
+$(TPF_BUILD)/synth.v: $(wildcard $(TPF_RTL)/*.sv) flow/config.mk flow/clock_gate.v flow/clock_gate.tcl constraints/func.sdc
+	mkdir -p $(TPF_BUILD)
+	$(TPF_ORFS) synth
+	cp $(TPF_BUILD)/orfs/results/asap7/tpf/base/1_2_yosys.v $@
+
+$(TPF_BUILD)/floorplan.odb: $(TPF_BUILD)/synth.v flow/common.tcl flow/floorplan.tcl flow/taps.tcl constraints/func.sdc
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/floorplan.log flow/floorplan.tcl
+
+$(TPF_BUILD)/pdn.odb: $(TPF_BUILD)/floorplan.odb flow/pdn.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/pdn.log flow/pdn.tcl
+
+$(TPF_BUILD)/scan.odb: $(TPF_BUILD)/pdn.odb flow/scan.tcl constraints/shift.sdc
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/scan.log flow/scan.tcl
+
+$(TPF_BUILD)/placed.odb: $(TPF_BUILD)/scan.odb flow/place.tcl scripts/check_floorplan.py
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/place.log flow/place.tcl
+	$(TPF_OPENROAD) -python scripts/check_floorplan.py $@
