@@ -24,7 +24,8 @@ module tpf_config
   output config_t             cfg,
   input  logic [COUNTERS-1:0] events,
   input  logic                init_busy,
-  input  logic                quiet
+  input  logic                quiet,
+  input  logic                md_idle
 );
 
   logic crossing_rst_n;
@@ -65,7 +66,7 @@ module tpf_config
   logic                      status_send;
   logic                      status_busy;
   logic                      status_capture;
-  logic [2:0]                snapshot_status;
+  logic [3:0]                snapshot_status;
   logic [COUNTERS-1:0][31:0] snapshot_counts;
 
   // crossing reset from either pin
@@ -205,7 +206,7 @@ module tpf_config
     .scan_en         (scan_en),
     .halt            (mc_halt),
     .events          (events),
-    .status          ({quiet, init_busy, loaded}),
+    .status          ({md_idle, quiet, init_busy, loaded}),
     .busy            (status_busy),
     .send            (status_send),
     .snapshot_status (snapshot_status),

@@ -32,7 +32,7 @@ module tpf_config_ahb
   output logic [3:0]                batch_limit,
 
   input  logic                      status_capture,
-  input  logic [2:0]                snapshot_status,
+  input  logic [3:0]                snapshot_status,
   input  logic [COUNTERS-1:0][31:0] snapshot_counts
 );
 
@@ -81,7 +81,7 @@ module tpf_config_ahb
   logic                      sched_clk;
   logic                      status_clk;
   logic                      status_valid;
-  logic [2:0]                status_copy;
+  logic [3:0]                status_copy;
   logic [COUNTERS-1:0][31:0] counts_copy;
   logic [4:0]                counter_index;
 
@@ -326,7 +326,7 @@ module tpf_config_ahb
         field_mask = 32'h000f_0f3f;
       end
       10'd9: begin
-        register_value = {29'd0, status_copy & {3{status_valid}}};
+        register_value = {28'd0, status_copy & {4{status_valid}}};
       end
       default: begin
         if (status_valid && counter_index < 5'(COUNTERS)) begin

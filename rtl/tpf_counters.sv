@@ -6,10 +6,10 @@ module tpf_counters
   input  logic                      scan_en,
   input  logic                      halt,
   input  logic [COUNTERS-1:0]       events,
-  input  logic [2:0]                status,
+  input  logic [3:0]                status,
   input  logic                      busy,
   output logic                      send,
-  output logic [2:0]                snapshot_status,
+  output logic [3:0]                snapshot_status,
   output logic [COUNTERS-1:0][31:0] snapshot_counts
 );
 

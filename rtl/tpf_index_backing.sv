@@ -10,6 +10,7 @@ module tpf_index_backing
   input  logic [10:0]  bucket_request_set,
   input  logic [11:0]  bucket_request_tag,
   input  index_entry_t bucket_request_victim,
+  input  logic         bucket_request_stale,
   output logic         bucket_request_ready,
 
   input  logic         eviction_valid,
@@ -36,11 +37,13 @@ module tpf_index_backing
   output logic         bucket_write_buffer,
   output logic [511:0] bucket_write_data,
   input  logic         bucket_write_ready,
+  input  logic         bucket_write_done,
 
   input  logic         bucket_return_valid,
   input  logic         bucket_return_buffer,
   input  logic [511:0] return_data,
 
+  output logic         idle,
   output logic         event_index_dropped
 );
 
@@ -54,7 +57,8 @@ module tpf_index_backing
     BUFFER_READ,
     BUFFER_WAIT,
     BUFFER_OFFER,
-    BUFFER_WRITE
+    BUFFER_WRITE,
+    BUFFER_ISSUED
   } buffer_state_t;
 
   // eviction buffer
@@ -208,7 +212,7 @@ module tpf_index_backing
     end
   end
 
-  assign swap_valid = buffer_state[swap_owner] == BUFFER_OFFER;
+  assign swap_valid = (buffer_state[swap_owner] == BUFFER_OFFER) & ~buffer_stale[swap_owner];
   assign swap_set = buffer_set[swap_owner];
   assign swap_entry = buffer_swap[swap_owner];
 
@@ -314,7 +318,9 @@ module tpf_index_backing
             end
           end
           BUFFER_OFFER: begin
-            if (swap_ready && swap_owner == 1'(b) && swap_accept) begin
+            if (buffer_stale[b]) begin
+              buffer_state[b] <= BUFFER_IDLE;
+            end else if (swap_ready && swap_owner == 1'(b) && swap_accept) begin
               buffer_state[b] <= BUFFER_WRITE;
             end else if (swap_ready && swap_owner == 1'(b)) begin
               buffer_state[b] <= BUFFER_IDLE;
@@ -322,6 +328,13 @@ module tpf_index_backing
           end
           BUFFER_WRITE: begin
             if (bucket_write_ready && write_owner == 1'(b)) begin
+              buffer_state[b] <= BUFFER_ISSUED;
+            end
+          end
+          // The set stays busy until the controller has taken the write, and
+          // only one bucket write can be at the port at a time.
+          BUFFER_ISSUED: begin
+            if (bucket_write_done) begin
               buffer_state[b] <= BUFFER_IDLE;
             end
           end
@@ -332,10 +345,11 @@ module tpf_index_backing
       end
     end
 
-    // An update of the set in or after the request cycle makes the swap stale.
+    // An update of the set that is queued in the request cycle or later makes
+    // the swap stale, also when it was queued before and is written later.
     always_ff @(posedge clk) begin
       if (allocate) begin
-        buffer_stale[b] <= allocate_request & update_valid & (update_set == bucket_request_set);
+        buffer_stale[b] <= allocate_request & (bucket_request_stale | (update_valid & (update_set == bucket_request_set)));
       end else if (update_hit) begin
         buffer_stale[b] <= 1'b1;
       end
@@ -383,6 +397,9 @@ module tpf_index_backing
     assign buffer_bucket[b] = bucket;
     assign buffer_swap[b] = swap;
   end
+
+  // nothing held or in flight
+  assign idle = ~|eviction_held & (&buffer_free);
 
   // dropped index commands
   // A refused eviction is counted once, in the first cycle of its refusal. Two

@@ -6,6 +6,7 @@ module tpf_ingress_fifo
   input  logic                 rst_mesh_n,
   input  logic                 rst_mc_n,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 mesh_miss_valid,
   input  logic [ADDR_BITS-1:0] mesh_miss_addr,
   output logic                 mesh_miss_ready,
@@ -23,6 +24,7 @@ module tpf_ingress_fifo
   logic mc_clear;
 
   logic                  accept;
+  logic                  input_clk;
   logic                  input_valid;
   logic [ADDR_BITS-1:0]  input_addr;
   logic                  write_enable;
@@ -38,6 +40,7 @@ module tpf_ingress_fifo
 
   logic [INDEX_BITS:0]   write_gray_mc;
   logic                  pop;
+  logic                  output_clk;
   logic [INDEX_BITS:0]   read_binary;
   logic [INDEX_BITS:0]   read_binary_next;
   logic [INDEX_BITS:0]   read_gray;
@@ -72,10 +75,15 @@ module tpf_ingress_fifo
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
-    if (accept) begin
-      input_addr <= mesh_miss_addr;
-    end
+  tpf_clock_gate u_input_gate (
+    .clk         (clk_mesh),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_addr <= mesh_miss_addr;
   end
 
   // entry write
@@ -83,11 +91,25 @@ module tpf_ingress_fifo
   assign write_binary_next = write_binary + {{INDEX_BITS{1'b0}}, write_enable};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk_mesh) begin
-      if (write_enable && write_binary[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
-        entry[i] <= input_addr;
-      end
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = write_enable & (write_binary[INDEX_BITS-1:0] == INDEX_BITS'(i));
+
+    tpf_clock_gate u_gate (
+      .clk         (clk_mesh),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [ADDR_BITS-1:0] addr;
+
+    always_ff @(posedge entry_clk) begin
+      addr <= input_addr;
     end
+
+    assign entry[i] = addr;
   end
 
   always_ff @(posedge clk_mesh) begin
@@ -162,10 +184,15 @@ module tpf_ingress_fifo
     end
   end
 
-  always_ff @(posedge clk_mc) begin
-    if (pop) begin
-      miss_addr <= entry[read_binary[INDEX_BITS-1:0]];
-    end
+  tpf_clock_gate u_output_gate (
+    .clk         (clk_mc),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    miss_addr <= entry[read_binary[INDEX_BITS-1:0]];
   end
 
 endmodule

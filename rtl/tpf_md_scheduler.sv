@@ -57,11 +57,13 @@ module tpf_md_scheduler
   input  logic         bucket_write_buffer,
   input  logic [511:0] bucket_write_data,
   output logic         bucket_write_ready,
+  output logic         bucket_write_done,
 
   output logic         bucket_return_valid,
   output logic         bucket_return_buffer,
 
   output logic         quiet,
+  output logic         idle,
   output logic         event_md_read,
   output logic         event_md_write,
   output logic         event_return_dropped,
@@ -493,6 +495,7 @@ module tpf_md_scheduler
 
   assign event_md_read = transfer & ~mc_md_write;
   assign event_md_write = transfer & mc_md_write;
+  assign bucket_write_done = transfer & mc_md_write & ~command_history;
 
   // read queue control
   always_ff @(posedge clk) begin
@@ -693,5 +696,14 @@ module tpf_md_scheduler
   assign fill_chain_stream = table_aux[return_tag];
   assign bucket_return_valid = return_taken & table_bucket[return_tag];
   assign bucket_return_buffer = table_aux[return_tag][0];
+
+  // nothing queued, outstanding or waiting at the port
+  assign idle = ~|read_valid
+              & ~|table_valid
+              & ~|write_valid
+              & ~command_pending
+              & ~mc_md_valid
+              & ~bucket_read_valid
+              & ~bucket_write_valid;
 
 endmodule

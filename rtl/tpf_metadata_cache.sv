@@ -44,6 +44,7 @@ module tpf_metadata_cache
   output logic [21:0]  chain_result_line,
 
   output logic         init_busy,
+  output logic         dirty_any,
   output logic         event_md_hit,
   output logic         event_md_dropped
 );
@@ -129,6 +130,8 @@ module tpf_metadata_cache
       end
     end
   end
+
+  assign dirty_any = |dirty;
 
   // macro address and write data
   logic         read_access;

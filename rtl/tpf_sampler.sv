@@ -27,6 +27,7 @@ module tpf_sampler
   output logic [10:0]  bucket_request_set,
   output logic [11:0]  bucket_request_tag,
   output index_entry_t bucket_request_victim,
+  output logic         bucket_request_stale,
   input  logic         bucket_request_ready,
 
   output logic         eviction_valid,
@@ -155,7 +156,9 @@ module tpf_sampler
     .head_victim_pointer    (head_victim_pointer),
     .pop                    (head_write),
     .swap_set               (swap_set),
-    .swap_conflict          (swap_conflict)
+    .swap_conflict          (swap_conflict),
+    .request_set            (bucket_request_set),
+    .request_conflict       (bucket_request_stale)
   );
 
   // swap decision
@@ -335,6 +338,8 @@ module tpf_sampler
   assign lookup_pointer = lookup_entry.pointer;
 
   // bucket request, held one cycle
+  // A request whose set still has an update in the queue goes out marked
+  // stale, because that update is written while the fetch is in flight.
   assign bucket_request_set = index_set(lookup_addr);
   assign bucket_request_tag = index_tag(lookup_addr);
   assign bucket_request_victim = lookup_entry;

@@ -33,7 +33,10 @@ module tpf_sampler_update_queue
   input  logic                    pop,
 
   input  logic [SET_BITS-1:0]     swap_set,
-  output logic                    swap_conflict
+  output logic                    swap_conflict,
+
+  input  logic [SET_BITS-1:0]     request_set,
+  output logic                    request_conflict
 );
 
   localparam int ENTRIES = 4;
@@ -57,18 +60,21 @@ module tpf_sampler_update_queue
   logic [ENTRIES-1:0] set_match;
   logic [ENTRIES-1:0] tag_match;
   logic [ENTRIES-1:0] swap_match;
+  logic [ENTRIES-1:0] request_match;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       set_match[i] = valid[i] & latest[i] & (entry_set[i] == lookup_set);
       tag_match[i] = entry_tag[i] == lookup_tag;
       swap_match[i] = valid[i] & (entry_set[i] == swap_set);
+      request_match[i] = valid[i] & (entry_set[i] == request_set);
     end
   end
 
   assign full = &valid;
   assign enqueue_slot = tail;
   assign swap_conflict = |swap_match;
+  assign request_conflict = |request_match;
 
   // forward select for cycle 1
   logic [ENTRIES-1:0] forward_select;
