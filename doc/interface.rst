@@ -256,7 +256,8 @@ Every command obeys the following rules.
      - Rule
    * - spacing
      - The edges of two successive transfers are at least four clk_mc cycles
-       apart, and at least five when the second is a write.
+       apart, and at least five when the second is a history write, which
+       first reads its line from the metadata cache.
    * - yield
      - ``mc_md_valid`` rises at an edge only if the value of ``mc_dq_level``
        sampled at the edge before was at most ``dq_threshold``. A command

@@ -104,7 +104,7 @@ module tpf_model
     if (outstanding.exists(address)) begin
       outstanding.delete(address);
     end
-    if (taken_positions.exists(address) && taken_positions[address].size() >= 4) begin
+    if (taken_positions.exists(address) && taken_positions[address].size() >= 16) begin
       void'(taken_positions[address].pop_front());
     end
     taken_positions[address].push_back(number);
@@ -126,6 +126,11 @@ module tpf_model
 
   function automatic int prefetched(logic [39:0] address);
     return prefetch_count.exists(address) ? prefetch_count[address] : 0;
+  endfunction
+
+  // streams idle for two 64-cycle windows are freed, and a new one may issue the same positions
+  function automatic void forget_prefetches();
+    last_prefetch.delete();
   endfunction
 
   function automatic void clear_outstanding();

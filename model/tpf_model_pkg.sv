@@ -32,6 +32,8 @@ package tpf_model_pkg;
   localparam int COUNT_INDEX_DROPPED = 13;
   localparam int COUNT_RETURNS_DROPPED = 14;
   localparam int COUNT_YIELD_CYCLES = 15;
+  localparam int COUNT_MD_MISSES_DROPPED = 16;
+  localparam int COUNTERS = 17;
 
   // status bits
   localparam int STATUS_CFG_LOADED = 0;

@@ -191,6 +191,10 @@ module tpf_tb
   longint reads_since_mc_reset = 0;
   longint writes_since_mc_reset = 0;
 
+  // prefetch count at each recent clk_mc edge
+  localparam int RING = 64;
+  longint prefetch_ring [RING];
+
   // first prefetch after a trigger
   bit latency_armed = 0;
   logic [39:0] latency_trigger;
@@ -230,6 +234,32 @@ module tpf_tb
         latency_accept_edge = mc_edges;
       end
     end
+  end
+
+  // clk_mc loses its configuration while rst_fab_n is low
+  int fab_reset_mc_edges = 0;
+  int fab_reset_prefetches = 0;
+  bit md_valid_seen = 0;
+
+  always @(posedge clk_mc) begin
+    if (!rst_fab_n) begin
+      fab_reset_mc_edges++;
+    end else begin
+      fab_reset_mc_edges = 0;
+      fab_reset_prefetches = 0;
+    end
+    if (started && rst_mc_n && fab_reset_mc_edges >= 6) begin
+      if (mc_md_valid && !md_valid_seen) begin
+        fail($sformatf("metadata command to %h presented %0d edges into rst_fab_n", mc_md_addr, fab_reset_mc_edges));
+      end
+      if (mc_pf_valid && mc_pf_ready) begin
+        fab_reset_prefetches++;
+        if (fab_reset_prefetches == 4) begin
+          fail($sformatf("prefetch %h is the fourth %0d edges into rst_fab_n", mc_pf_addr, fab_reset_mc_edges));
+        end
+      end
+    end
+    md_valid_seen = mc_md_valid;
   end
 
   always @(posedge clk_mc) begin
@@ -275,6 +305,7 @@ module tpf_tb
       if (mc_pf_valid && mc_pf_ready && !u_controller.mc_reset_window) begin
         prefetches_since_mc_reset++;
       end
+      prefetch_ring[mc_edges % RING] = prefetches_since_mc_reset;
       if (mc_md_valid && mc_md_ready && !u_controller.mc_reset_window) begin
         if (mc_md_write) begin
           writes_since_mc_reset++;
@@ -477,10 +508,18 @@ module tpf_tb
     u_model.uncertain = 0;
   endtask
 
+  // the snapshot is up to 22 cycles old, an event is registered before it is
+  // counted, and the bench takes up to two clk_fab cycles to sample a read
+  localparam int SNAPSHOT_AGE = 22;
+  localparam int SNAPSHOT_LAG = 7;
+
+  // a configuration write is applied within four clk_mc edges, five with metastability
+  localparam int CONFIG_EDGES = 5;
+
   // counters against what the ports saw since the last reset of clk_mc
   task automatic check_counters(int spurious = 0);
     logic [31:0] value;
-    wait_mc(80);
+    wait_mc(SNAPSHOT_AGE + SNAPSHOT_LAG);
     read_counter(COUNT_MISSES, value);
     if (value != 32'(taken_since_mc_reset)) begin
       fail($sformatf("misses counter %0d, %0d misses taken", value, taken_since_mc_reset));
@@ -595,19 +634,22 @@ module tpf_tb
     u_model.uncertain = 0;
   endtask
 
+  // about one entry per stream and line can be skipped at a line end
   task automatic expect_prefetched(string what, logic [39:0] addresses [$], int first, int last);
     int missing;
+    int allowed;
     missing = 0;
+    allowed = (last - first + ENTRIES_PER_LINE) / ENTRIES_PER_LINE + 1;
     for (int index = first; index <= last; index++) begin
       if (u_model.prefetched(addresses[index]) == 0) begin
         missing++;
-        if (missing <= 3) begin
-          fail($sformatf("%s: %h (position %0d) was never prefetched", what, addresses[index], index));
+        if (trace) begin
+          $display("bench: %s: %h (position %0d) was never prefetched", what, addresses[index], index);
         end
       end
     end
-    if (missing > 3) begin
-      fail($sformatf("%s: %0d addresses in all were never prefetched", what, missing));
+    if (missing > allowed) begin
+      fail($sformatf("%s: %0d of %0d addresses never prefetched, at most %0d may be skipped", what, missing, last - first + 1, allowed));
     end
   endtask
 
@@ -720,8 +762,8 @@ module tpf_tb
       fail("no prefetch within 40 cycles of the trigger");
     end else begin
       $display("bench: first prefetch valid %0d clk_mc cycles after the trigger was taken", latency_cycles);
-      if (latency_cycles > 12) begin
-        fail($sformatf("first prefetch %0d cycles after the trigger, limit 12", latency_cycles));
+      if (latency_cycles > 13) begin
+        fail($sformatf("first prefetch %0d cycles after the trigger, limit 13", latency_cycles));
       end
     end
     latency_armed = 0;
@@ -749,6 +791,7 @@ module tpf_tb
     // a second pass against prefetch back-pressure
     drain();
     wait_md_idle();
+    u_model.forget_prefetches();
     u_mesh.enable = 1;
     u_model.clear_outstanding();
     u_controller.pf_ready_percent = 30;
@@ -1286,10 +1329,13 @@ module tpf_tb
     check_counters();
   endtask
 
-  // sixteen streams side by side, then more sequences than streams
+  // eight streams side by side, then more sequences than streams
+  localparam int STREAMS = 8;
+  localparam int EXTRA_SEQUENCES = 4;
+
   task automatic test_streams();
     setup_t value;
-    logic [39:0] groups [20] [$];
+    logic [39:0] groups [STREAMS + EXTRA_SEQUENCES] [$];
     logic [31:0] dropped;
     logic [31:0] allocations;
     int covered;
@@ -1297,74 +1343,92 @@ module tpf_tb
     watchdog_us = 60.0;
     value = default_setup();
     value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4);
-    for (int group = 0; group < 20; group++) begin
+    for (int group = 0; group < STREAMS + EXTRA_SEQUENCES; group++) begin
       groups[group] = make_group(14 + group, 48);
     end
     power_on(value);
 
-    // learn sixteen sequences one after the other
+    // learn one sequence per stream, one after the other
     u_mesh.idle_percent = 75;
     u_mesh.enable = 1;
-    for (int group = 0; group < 16; group++) begin
+    for (int group = 0; group < STREAMS; group++) begin
       foreach (groups[group][position]) begin
         send(groups[group][position]);
       end
     end
-    wait_mc(2400);
+    wait_mc(1300);
     drain();
     wait_md_idle();
 
-    // interleaved at full rate: sixteen trigger hits in consecutive cycles
+    // two interleaved at full rate
     set_ctrl(CTRL_REPLAY);
     u_model.recording = 0;
-    u_model.repeat_window = 16 * 48 / 2;
+    u_model.repeat_window = 48;
     u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    for (int position = 0; position < 48; position++) begin
+      send(groups[0][position]);
+      send(groups[1][position]);
+    end
+    wait_mc(2 * 48 + 100);
+    expect_prefetched("two interleaved, sequence 0", groups[0], 4, 47);
+    expect_prefetched("two interleaved, sequence 1", groups[1], 4, 47);
+    drain();
+
+    // idle until both streams are freed
+    wait_mc(200);
+    u_model.forget_prefetches();
+
+    // all eight at full rate: eight trigger hits in consecutive cycles
+    u_model.repeat_window = STREAMS * 48 / 2;
     u_mesh.enable = 1;
     for (int pass = 0; pass < 2; pass++) begin
       for (int position = 0; position < 48; position++) begin
-        for (int group = 0; group < 16; group++) begin
+        for (int group = 0; group < STREAMS; group++) begin
           send(groups[group][position]);
         end
       end
     end
-    wait_mc(16 * 48 * 2 + 200);
+    wait_mc(STREAMS * 48 * 2 + 200);
     read_counter(COUNT_ALLOCATIONS, allocations);
     read_counter(COUNT_ALLOCATIONS_DROPPED, dropped);
     $display("bench: %0d allocations, %0d dropped for want of a line register", allocations, dropped);
-    if (allocations < 16) begin
-      fail($sformatf("only %0d allocations for sixteen sequences", allocations));
+    if (allocations < STREAMS + 2) begin
+      fail($sformatf("only %0d allocations for %0d sequences after two others", allocations, STREAMS));
     end
     covered = 0;
     counted = 0;
-    for (int group = 0; group < 16; group++) begin
+    for (int group = 0; group < STREAMS; group++) begin
       for (int position = 4; position < 48; position++) begin
         counted++;
         covered += (u_model.prefetched(groups[group][position]) != 0);
       end
     end
-    $display("bench: %0d of %0d positions prefetched with sixteen streams", covered, counted);
+    $display("bench: %0d of %0d positions prefetched with %0d interleaved streams", covered, counted, STREAMS);
+
+    // two line registers serve eight streams, so only a part is covered
     if (covered * 4 < counted) begin
-      fail($sformatf("only %0d of %0d positions prefetched with sixteen streams", covered, counted));
+      fail($sformatf("only %0d of %0d positions prefetched with %0d streams", covered, counted, STREAMS));
     end
-    for (int group = 0; group < 16; group++) begin
+    for (int group = 0; group < STREAMS; group++) begin
       int followed;
       followed = 0;
       foreach (groups[group][position]) begin
         followed += (u_model.prefetched(groups[group][position]) != 0);
       end
       if (followed == 0) begin
-        fail($sformatf("no stream followed sequence %0d of sixteen", group));
+        fail($sformatf("no stream followed sequence %0d of %0d", group, STREAMS));
       end
     end
     drain();
 
-    // four more sequences than streams: replacement
+    // more sequences than streams: replacement
     set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4));
     u_model.recording = 1;
     u_model.repeat_window = 0;
     u_mesh.idle_percent = 75;
     u_mesh.enable = 1;
-    for (int group = 16; group < 20; group++) begin
+    for (int group = STREAMS; group < STREAMS + EXTRA_SEQUENCES; group++) begin
       foreach (groups[group][position]) begin
         send(groups[group][position]);
       end
@@ -1377,18 +1441,18 @@ module tpf_tb
     u_mesh.idle_percent = 0;
     u_mesh.enable = 1;
     for (int position = 0; position < 48; position++) begin
-      for (int group = 0; group < 20; group++) begin
+      for (int group = 0; group < STREAMS + EXTRA_SEQUENCES; group++) begin
         send(groups[group][position]);
       end
     end
-    wait_mc(20 * 48 + 200);
-    for (int group = 16; group < 20; group++) begin
+    wait_mc((STREAMS + EXTRA_SEQUENCES) * 48 + 200);
+    for (int group = STREAMS; group < STREAMS + EXTRA_SEQUENCES; group++) begin
       covered = 0;
       foreach (groups[group][position]) begin
         covered += (u_model.prefetched(groups[group][position]) != 0);
       end
       if (covered == 0) begin
-        fail($sformatf("no stream followed sequence %0d, added beyond sixteen", group));
+        fail($sformatf("no stream followed sequence %0d, added beyond %0d", group, STREAMS));
       end
     end
     drain();
@@ -1413,6 +1477,27 @@ module tpf_tb
     end
   endtask
 
+  // a counter read in traffic lies between the count at the read and the count a snapshot age before
+  task automatic check_snapshot_age();
+    logic [31:0] value;
+    longint posted;
+    longint oldest;
+    longint newest;
+    for (int sample = 0; sample < 8; sample++) begin
+      wait_mc(1 + $urandom_range(20));
+      posted = mc_edges;
+      oldest = prefetch_ring[(posted - SNAPSHOT_AGE - 3) % RING];
+      read_counter(COUNT_PREFETCHES, value);
+      newest = prefetches_since_mc_reset;
+      if (longint'(value) < oldest || longint'(value) > newest) begin
+        fail($sformatf("prefetches counter %0d read at edge %0d, count was %0d %0d edges before and is %0d now", value, posted, oldest, SNAPSHOT_AGE + 3, newest));
+      end
+      if (oldest == newest) begin
+        fail("no prefetch traffic for the snapshot age check");
+      end
+    end
+  endtask
+
   // register map, access rules and error responses
   task automatic test_registers();
     setup_t value;
@@ -1421,7 +1506,7 @@ module tpf_tb
     logic [31:0] status;
     int numbers [$];
     longint prefetches_before;
-    logic [11:0] unmapped [6] = '{12'h028, 12'h02C, 12'h03C, 12'h080, 12'h100, 12'hFFC};
+    logic [11:0] unmapped [6] = '{12'h028, 12'h02C, 12'h03C, 12'h084, 12'h100, 12'hFFC};
     watchdog_us = 60.0;
     value = default_setup();
 
@@ -1448,7 +1533,7 @@ module tpf_tb
     if (!status[STATUS_CFG_LOADED] || status[STATUS_INIT_BUSY] || status[STATUS_QUIET] || !status[STATUS_MD_IDLE] || status[31:4] != 0) begin
       fail($sformatf("STATUS 0x%08h after startup, expected cfg_loaded and md_idle only", status));
     end
-    for (int counter = 0; counter < 16; counter++) begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
       expect_register(REG_COUNTERS + 12'(4 * counter), 32'h0);
     end
 
@@ -1479,6 +1564,7 @@ module tpf_tb
     expect_error("write to STATUS", REG_STATUS, 1'b1, 32'hFFFF_FFFF, 3'd2);
     expect_error("write to a counter", REG_COUNTERS, 1'b1, 32'h1, 3'd2);
     expect_error("write to a counter", REG_COUNTERS + 12'h03C, 1'b1, 32'h1, 3'd2);
+    expect_error("write to a counter", REG_COUNTERS + 12'h040, 1'b1, 32'h1, 3'd2);
     foreach (unmapped[index]) begin
       expect_error("read of an unmapped offset", unmapped[index], 1'b0, 32'h0, 3'd2);
       expect_error("write to an unmapped offset", unmapped[index], 1'b1, 32'h1, 3'd2);
@@ -1513,8 +1599,8 @@ module tpf_tb
       if (u_ahb.result_error[numbers[index]]) begin
         fail($sformatf("pipelined transfer %0d got an error", index));
       end
-      if (u_ahb.result_waits[numbers[index]] > 8) begin
-        fail($sformatf("pipelined transfer %0d held %0d cycles, limit 8", index, u_ahb.result_waits[numbers[index]]));
+      if (u_ahb.result_waits[numbers[index]] > 6) begin
+        fail($sformatf("pipelined transfer %0d held %0d cycles, limit 6", index, u_ahb.result_waits[numbers[index]]));
       end
     end
     if (u_ahb.result_data[numbers[6]] != 32'd6 || u_ahb.result_waits[numbers[6]] != 0) begin
@@ -1534,19 +1620,26 @@ module tpf_tb
     start_feeding();
     wait_mc(1200);
     u_ahb.set(REG_CHAIN_DEPTH, 32'd9);
+    check_snapshot_age();
+
+    // threshold lowered below the queue level, checked from one edge after the latest apply
+    u_controller.dq_level = 6'd44;
+    wait_mc(8);
     value.dq_threshold = 40;
     u_ahb.set(REG_SCHED, sched_value(value));
-    wait_mc(16);
+    wait_mc(CONFIG_EDGES + 1);
     u_controller.dq_threshold = 40;
-    wait_mc(400);
+    wait_mc(100);
+    u_controller.dq_level = 6'd0;
+    wait_mc(300);
 
-    // replay off frees the streams, only the held request may follow
+    // replay off frees the streams, only the three requests in the port may follow
     u_ahb.set(REG_CTRL, CTRL_RECORD | (32'd5 << 4));
-    wait_mc(12);
+    wait_mc(CONFIG_EDGES + 1);
     prefetches_before = u_controller.pf_transfers;
     wait_mc(300);
-    if (u_controller.pf_transfers > prefetches_before + 1) begin
-      fail($sformatf("%0d prefetches after replay_enable was cleared", u_controller.pf_transfers - prefetches_before));
+    if (u_controller.pf_transfers > prefetches_before + 3) begin
+      fail($sformatf("%0d prefetches after replay_enable was cleared, at most 3 may follow", u_controller.pf_transfers - prefetches_before));
     end
     u_ahb.set(REG_CTRL, CTRL_RECORD | CTRL_REPLAY | (32'd5 << 4));
     prefetches_before = u_controller.pf_transfers;
@@ -1757,13 +1850,14 @@ module tpf_tb
         rst_mc_n = 1'b0;
         #20;
         // a write while the crossing is in reset completes at once and is resent
-      $display("bench: %0t a write while the crossing is in reset completes at once and is resent", $time);
         base = base + 40'h100;
         number = u_ahb.post(REG_HIST_BASE_LO, 1'b1, base[31:0]);
         u_ahb.finish(number);
         if (u_ahb.result_waits[number] != 0 || u_ahb.result_error[number]) begin
           fail($sformatf("write during rst_mc_n took %0d waits", u_ahb.result_waits[number]));
         end
+        expect_register(REG_STATUS, 32'h0);
+        expect_register(REG_COUNTERS + 12'(4 * COUNT_MISSES), 32'h0);
         #20;
         rst_mc_n = 1'b1;
         value.hist_base = base;

@@ -92,6 +92,9 @@ module tpf_tb_ahb (
       // data phase
       if (data_busy) begin
         if (ahb_hresp && !ahb_hreadyout) begin
+          if (!error_seen && data_waits != 0) begin
+            fail($sformatf("error response at 0x%03h after %0d wait states", data_phase.address, data_waits));
+          end
           error_seen = 1;
         end else if (ahb_hresp && ahb_hreadyout && !error_seen) begin
           fail($sformatf("one-cycle error response at 0x%03h", data_phase.address));

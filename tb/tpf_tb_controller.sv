@@ -290,6 +290,8 @@ module tpf_tb_controller
       md_transfers++;
       if (cycle - md_last_transfer < 4) begin
         fail($sformatf("metadata transfers %0d cycles apart", cycle - md_last_transfer));
+      end else if (mc_md_write && in_history(mc_md_addr, line) && cycle - md_last_transfer < 5) begin
+        fail($sformatf("history write to %h %0d cycles after the previous transfer, limit 5", mc_md_addr, cycle - md_last_transfer));
       end
       if (cycle - md_last_transfer < md_gap_min) begin
         md_gap_min = cycle - md_last_transfer;
