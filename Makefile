@@ -2,7 +2,7 @@ SHELL := /bin/bash
 TOML := signoff/tpf.toml
 THREADS ?= 8
 
-.PHONY: all test bench mutants early floorplan-check model signoff clean
+.PHONY: all test bench mutants early floorplan-check picture model signoff clean
 
 all: place
 
@@ -22,7 +22,10 @@ early: build/tpf/placed.odb
 	signoff run $(TOML) --early build/tpf/placed.odb --out build/signoff/early
 
 floorplan-check: build/tpf/placed.odb
-	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	openroad -python -no_splash scripts/check_floorplan.py build/tpf/placed.odb
+
+picture: build/tpf/placed.odb
+	openroad -python -no_splash scripts/layout_picture.py build/tpf/placed.odb build/tpf/placed.png 2.5
 
 # protocol models, outside ci
 model:

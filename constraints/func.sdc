@@ -60,7 +60,19 @@ set_input_delay {*}$ahb_clock -min 0 $ahb_inputs
 set_output_delay {*}$ahb_clock -max 1375 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 
-# scan ports are used only in shift, which times them against scan_clk
+# scan ports, west
+# Each chain's ports carry the shift budget against the clock of its chain
+# (0 to 5 clk_mc, 6 clk_mesh, 7 clk_fab) and are cut, because the chains are
+# observed only in shift, which times them against scan_clk.
+foreach {clock first last} {clk_mc 0 5 clk_mesh 6 6 clk_fab 7 7} {
+  set chain_clock [at_mean_arrival $clock]
+  for {set index $first} {$index <= $last} {incr index} {
+    set_input_delay {*}$chain_clock -max 4000 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$chain_clock -max 4000 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$index\]"]
+  }
+}
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 

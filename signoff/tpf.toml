@@ -44,3 +44,43 @@ macro_mw.fakeram7_2048x39 = 3.0
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x34 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
+
+# ports that the specification's table leaves out
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
