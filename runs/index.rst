@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something is listed here, with a record of its own.
+Slack is at the SS corner with 5% OCV and the locked uncertainty, from
+placement parasitics where the stage is placement. Area counts standard cells
+and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 12 10 10 8 16
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - S1
+     - STREAMS 16
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 19,321
+   * - S2
+     - STREAMS 8
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 17,778
+   * - P1
+     - STREAMS 8
+     - placement
+     - -865
+     - -1,246.9
+     - not timed
+     - none
+     - none
+     - 19,649
+
+Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`.
