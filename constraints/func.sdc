@@ -87,8 +87,8 @@ set_false_path -hold -from [get_clocks clk_mesh] -to [get_cells u_ingress/u_writ
 set_false_path -hold -from [get_clocks clk_mc] -to [get_cells u_ingress/u_read_sync/stage1*]
 
 # fifo entries, read only after their pointer has crossed
-set_max_delay 909 -ignore_clock_latency -from [get_cells u_ingress/entry*] -to [get_cells u_ingress/miss_addr*]
-set_false_path -hold -from [get_cells u_ingress/entry*] -to [get_cells u_ingress/miss_addr*]
+set_max_delay 909 -ignore_clock_latency -from [get_cells u_ingress/g_entry*.addr*] -to [get_cells u_ingress/miss_addr*]
+set_false_path -hold -from [get_cells u_ingress/g_entry*.addr*] -to [get_cells u_ingress/miss_addr*]
 
 # configuration and status handshakes
 # Toggles pass two-stage synchronizers, and the held data is stable from the
