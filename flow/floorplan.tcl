@@ -109,8 +109,9 @@ set buffer [dict get $macros fakeregfile_128x64]
 lassign [macro_size $tag] tag_width tag_height
 set middle_x [expr {($left + $right - $index_width) / 2}]
 set middle_y [expr {max(($bottom + $top) / 2, $bank_top + 2 * $halo + $tag_height / 2)}]
-place_at $tag [expr {$middle_x - $tag_width}] [expr {$middle_y - $tag_height / 2}] R0
-place_at $buffer $middle_x [expr {$middle_y - $tag_height / 2}] MY
+# a site apart, since neither width is a whole number of sites
+place_at $tag [expr {$middle_x - $tag_width - $site_width}] [expr {$middle_y - $tag_height / 2}] R0
+place_at $buffer [expr {$middle_x + $site_width}] [expr {$middle_y - $tag_height / 2}] MY
 
 # channel between the pairs' backs carries no logic
 set blockage [odb::dbBlockage_create $block \

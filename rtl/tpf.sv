@@ -338,11 +338,11 @@ module tpf
   logic [3:0]           chain_miss_stream;
   logic                 chain_miss_accept;
   logic                 bucket_read_valid;
-  logic [10:0]          bucket_read_set;
+  logic [39:0]          bucket_read_addr;
   logic                 bucket_read_buffer;
   logic                 bucket_read_ready;
   logic                 bucket_write_valid;
-  logic [10:0]          bucket_write_set;
+  logic [39:0]          bucket_write_addr;
   logic                 bucket_write_buffer;
   logic [511:0]         bucket_write_data;
   logic                 bucket_write_ready;
@@ -381,6 +381,7 @@ module tpf
     .fill_alloc_addr      (fill_alloc_addr),
     .fill_chain_valid     (fill_chain_valid),
     .fill_chain_stream    (fill_chain_stream),
+    .pack_valid           (pack_valid),
     .write_push_valid     (write_push_valid),
     .write_push_line      (write_push_line),
     .write_push_ready     (write_push_ready),
@@ -390,11 +391,11 @@ module tpf
     .wb_data_valid        (wb_data_valid),
     .wb_data              (result_data),
     .bucket_read_valid    (bucket_read_valid),
-    .bucket_read_set      (bucket_read_set),
+    .bucket_read_addr     (bucket_read_addr),
     .bucket_read_buffer   (bucket_read_buffer),
     .bucket_read_ready    (bucket_read_ready),
     .bucket_write_valid   (bucket_write_valid),
-    .bucket_write_set     (bucket_write_set),
+    .bucket_write_addr    (bucket_write_addr),
     .bucket_write_buffer  (bucket_write_buffer),
     .bucket_write_data    (bucket_write_data),
     .bucket_write_ready   (bucket_write_ready),
@@ -434,11 +435,11 @@ module tpf
     .swap_ready            (swap_ready),
     .swap_accept           (swap_accept),
     .bucket_read_valid     (bucket_read_valid),
-    .bucket_read_set       (bucket_read_set),
+    .bucket_read_addr      (bucket_read_addr),
     .bucket_read_buffer    (bucket_read_buffer),
     .bucket_read_ready     (bucket_read_ready),
     .bucket_write_valid    (bucket_write_valid),
-    .bucket_write_set      (bucket_write_set),
+    .bucket_write_addr     (bucket_write_addr),
     .bucket_write_buffer   (bucket_write_buffer),
     .bucket_write_data     (bucket_write_data),
     .bucket_write_ready    (bucket_write_ready),

@@ -28,12 +28,12 @@ module tpf_index_backing
   input  logic         swap_accept,
 
   output logic         bucket_read_valid,
-  output logic [10:0]  bucket_read_set,
+  output logic [39:0]  bucket_read_addr,
   output logic         bucket_read_buffer,
   input  logic         bucket_read_ready,
 
   output logic         bucket_write_valid,
-  output logic [10:0]  bucket_write_set,
+  output logic [39:0]  bucket_write_addr,
   output logic         bucket_write_buffer,
   output logic [511:0] bucket_write_data,
   input  logic         bucket_write_ready,
@@ -120,6 +120,7 @@ module tpf_index_backing
   logic          buffer_eviction [BUFFERS];
   logic          buffer_stale [BUFFERS];
   logic [10:0]   buffer_set [BUFFERS];
+  logic [39:0]   buffer_addr [BUFFERS];
   logic [11:0]   buffer_tag [BUFFERS];
   index_entry_t  buffer_victim [BUFFERS];
   logic [WAYS*ENTRY_BITS-1:0] buffer_bucket [BUFFERS];
@@ -198,11 +199,11 @@ module tpf_index_backing
   end
 
   assign bucket_read_valid = buffer_state[read_owner] == BUFFER_READ;
-  assign bucket_read_set = buffer_set[read_owner];
+  assign bucket_read_addr = buffer_addr[read_owner];
   assign bucket_read_buffer = read_owner;
 
   assign bucket_write_valid = buffer_state[write_owner] == BUFFER_WRITE;
-  assign bucket_write_set = buffer_set[write_owner];
+  assign bucket_write_addr = buffer_addr[write_owner];
   assign bucket_write_buffer = write_owner;
 
   always_comb begin
@@ -278,16 +279,18 @@ module tpf_index_backing
   logic [BUFFERS-1:0] buffer_returned;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
-    logic allocate_eviction;
-    logic allocate_request;
-    logic allocate;
-    logic allocate_clk;
-    logic bucket_clk;
-    logic update_hit;
+    logic        allocate_eviction;
+    logic        allocate_request;
+    logic        allocate;
+    logic        allocate_clk;
+    logic        bucket_clk;
+    logic        update_hit;
+    logic [10:0] allocate_set;
 
     assign allocate_eviction = eviction_start & (eviction_buffer == 1'(b));
     assign allocate_request = request_start & (request_buffer == 1'(b));
     assign allocate = allocate_eviction | allocate_request;
+    assign allocate_set = allocate_eviction ? eviction_head_set : bucket_request_set;
     assign update_hit = update_valid & (update_set == buffer_set[b]);
     assign buffer_returned[b] = bucket_return_valid & (bucket_return_buffer == 1'(b)) & (buffer_state[b] == BUFFER_WAIT);
 
@@ -364,18 +367,22 @@ module tpf_index_backing
 
     logic         eviction;
     logic [10:0]  set;
+    logic [39:0]  addr;
     logic [11:0]  tag;
     index_entry_t victim;
 
+    // bucket address, so that the scheduler registers it without an adder
     always_ff @(posedge allocate_clk) begin
       eviction <= allocate_eviction;
-      set <= allocate_eviction ? eviction_head_set : bucket_request_set;
+      set <= allocate_set;
+      addr <= cfg.index_base + 40'(allocate_set);
       tag <= bucket_request_tag;
       victim <= allocate_eviction ? eviction_held_entry[eviction_head] : bucket_request_victim;
     end
 
     assign buffer_eviction[b] = eviction;
     assign buffer_set[b] = set;
+    assign buffer_addr[b] = addr;
     assign buffer_tag[b] = tag;
     assign buffer_victim[b] = victim;
 

@@ -37,6 +37,7 @@ module tpf_md_scheduler
   output logic         fill_chain_valid,
   output logic [3:0]   fill_chain_stream,
 
+  input  logic         pack_valid,
   input  logic         write_push_valid,
   input  logic [21:0]  write_push_line,
   output logic         write_push_ready,
@@ -48,12 +49,12 @@ module tpf_md_scheduler
   input  logic [511:0] wb_data,
 
   input  logic         bucket_read_valid,
-  input  logic [10:0]  bucket_read_set,
+  input  logic [39:0]  bucket_read_addr,
   input  logic         bucket_read_buffer,
   output logic         bucket_read_ready,
 
   input  logic         bucket_write_valid,
-  input  logic [10:0]  bucket_write_set,
+  input  logic [39:0]  bucket_write_addr,
   input  logic         bucket_write_buffer,
   input  logic [511:0] bucket_write_data,
   output logic         bucket_write_ready,
@@ -78,9 +79,10 @@ module tpf_md_scheduler
   localparam int WRITES_FIRST = 12;
 
   // pin registers
-  logic       return_valid;
-  logic [3:0] return_tag;
-  logic [5:0] dq_level;
+  logic         return_valid;
+  logic [3:0]   return_tag;
+  logic [511:0] return_pin_data;
+  logic [5:0]   dq_level;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +97,7 @@ module tpf_md_scheduler
   end
 
   always_ff @(posedge clk) begin
-    return_data <= mc_rd_data;
+    return_pin_data <= mc_rd_data;
   end
 
   // quiet period and startup hold
@@ -227,19 +229,27 @@ module tpf_md_scheduler
   assign write_pending = (|write_valid) | port_history_write;
 
   // candidate addresses
-  // Each head's DRAM address is registered a cycle after the head changes,
-  // which keeps the adders out of the selection path.
+  // Each head's DRAM address is registered after the head changes, which keeps
+  // the adders out of the selection path. A queue head registers its line first
+  // and its address a cycle later, because the select from the queue and the
+  // adder together do not fit in one cycle.
+  logic        read_head_staged;
   logic        read_head_fresh;
-  logic [39:0] read_head_addr;
+  logic [21:0] read_head_line;
   logic        read_head_clk;
+  logic [39:0] read_head_addr;
+  logic        read_address_clk;
+  logic        write_head_staged;
   logic        write_head_fresh;
-  logic [39:0] write_head_addr;
+  logic [21:0] write_head_line;
   logic        write_head_clk;
+  logic [39:0] write_head_addr;
+  logic        write_address_clk;
   logic        bucket_read_fresh;
-  logic [39:0] bucket_read_addr;
+  logic [39:0] bucket_read_head_addr;
   logic        bucket_read_clk;
   logic        bucket_write_fresh;
-  logic [39:0] bucket_write_addr;
+  logic [39:0] bucket_write_head_addr;
   logic        bucket_write_clk;
   logic        read_pop;
   logic        write_pop;
@@ -252,7 +262,18 @@ module tpf_md_scheduler
   );
 
   always_ff @(posedge read_head_clk) begin
-    read_head_addr <= cfg.hist_base + 40'(read_line[read_head]);
+    read_head_line <= read_line[read_head];
+  end
+
+  tpf_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_head_staged),
+    .test_enable (scan_en),
+    .gclk        (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_head_addr <= cfg.hist_base + 40'(read_head_line);
   end
 
   tpf_clock_gate u_write_head_gate (
@@ -263,7 +284,18 @@ module tpf_md_scheduler
   );
 
   always_ff @(posedge write_head_clk) begin
-    write_head_addr <= cfg.hist_base + 40'(write_line[write_head]);
+    write_head_line <= write_line[write_head];
+  end
+
+  tpf_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_head_staged),
+    .test_enable (scan_en),
+    .gclk        (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_head_addr <= cfg.hist_base + 40'(write_head_line);
   end
 
   tpf_clock_gate u_bucket_read_gate (
@@ -274,7 +306,7 @@ module tpf_md_scheduler
   );
 
   always_ff @(posedge bucket_read_clk) begin
-    bucket_read_addr <= cfg.index_base + 40'(bucket_read_set);
+    bucket_read_head_addr <= bucket_read_addr;
   end
 
   tpf_clock_gate u_bucket_write_gate (
@@ -285,18 +317,22 @@ module tpf_md_scheduler
   );
 
   always_ff @(posedge bucket_write_clk) begin
-    bucket_write_addr <= cfg.index_base + 40'(bucket_write_set);
+    bucket_write_head_addr <= bucket_write_addr;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_head_staged <= 1'b0;
       read_head_fresh <= 1'b0;
+      write_head_staged <= 1'b0;
       write_head_fresh <= 1'b0;
       bucket_read_fresh <= 1'b0;
       bucket_write_fresh <= 1'b0;
     end else begin
-      read_head_fresh <= read_valid[read_head] & ~read_pop;
-      write_head_fresh <= write_valid[write_head] & ~write_pop;
+      read_head_staged <= read_valid[read_head] & ~read_pop;
+      read_head_fresh <= read_head_staged & read_valid[read_head] & ~read_pop;
+      write_head_staged <= write_valid[write_head] & ~write_pop;
+      write_head_fresh <= write_head_staged & write_valid[write_head] & ~write_pop;
       bucket_read_fresh <= bucket_read_valid & ~bucket_read_ready;
       bucket_write_fresh <= bucket_write_valid & ~bucket_write_ready;
     end
@@ -329,7 +365,9 @@ module tpf_md_scheduler
   logic        writes_first;
   logic        read_head_pushed;
 
-  assign read_head_pushed = write_push_valid & (read_line[read_head] == write_push_line);
+  // The head waits while the packer offers its line, whether or not the cache
+  // takes the push in that cycle, to keep the cache port out of the selection.
+  assign read_head_pushed = pack_valid & (read_head_line == write_push_line);
 
   assign candidate[0] = read_valid[read_head] & read_head_fresh & ~read_blocked[read_head] & ~read_head_pushed & tag_free;
   assign candidate[1] = write_valid[write_head] & write_head_fresh;
@@ -339,8 +377,8 @@ module tpf_md_scheduler
   assign row_mask = {40{1'b1}} << cfg.row_shift;
   assign row_hit[0] = last_valid & ~|((read_head_addr ^ last_addr) & row_mask);
   assign row_hit[1] = last_valid & ~|((write_head_addr ^ last_addr) & row_mask);
-  assign row_hit[2] = last_valid & ~|((bucket_write_addr ^ last_addr) & row_mask);
-  assign row_hit[3] = last_valid & ~|((bucket_read_addr ^ last_addr) & row_mask);
+  assign row_hit[2] = last_valid & ~|((bucket_write_head_addr ^ last_addr) & row_mask);
+  assign row_hit[3] = last_valid & ~|((bucket_read_head_addr ^ last_addr) & row_mask);
 
   assign prefer_row = batch_count < cfg.batch_limit;
   assign writes_first = write_count >= 5'(WRITES_FIRST);
@@ -369,9 +407,9 @@ module tpf_md_scheduler
     end else if (pick_write) begin
       pick_addr = write_head_addr;
     end else if (pick_bucket_write) begin
-      pick_addr = bucket_write_addr;
+      pick_addr = bucket_write_head_addr;
     end else begin
-      pick_addr = bucket_read_addr;
+      pick_addr = bucket_read_head_addr;
     end
   end
 
@@ -611,13 +649,70 @@ module tpf_md_scheduler
     assign write_line[i] = line;
   end
 
-  // miss table control
-  logic table_write;
-  logic return_taken;
+  // return qualification
+  // The table entry of a taken return is freed a cycle later, from the route
+  // registers, so a second return with that tag in the next cycle is dropped here.
+  logic       table_write;
+  logic       return_taken;
+  logic       return_history;
+  logic       return_pushed;
+  logic       routed_taken;
+  logic [3:0] routed_tag;
 
   assign table_write = commit & (pick_read | pick_bucket_read);
-  assign return_taken = return_valid & ~quiet & table_valid[return_tag] & table_issued[return_tag];
+  assign return_taken = return_valid
+                      & ~quiet
+                      & table_valid[return_tag]
+                      & table_issued[return_tag]
+                      & ~(routed_taken & (routed_tag == return_tag));
+  assign return_history = return_taken & ~table_bucket[return_tag];
 
+  // a push in the return cycle still marks the line no fill
+  assign return_pushed = write_push & (write_push_line == table_line[return_tag]);
+
+  assign event_return_dropped = return_valid & ~return_taken;
+
+  // route registers
+  logic       route_clk;
+  logic [3:0] routed_aux;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      routed_taken <= 1'b0;
+      routed_tag <= '0;
+      fill_valid <= 1'b0;
+      fill_alloc_valid <= 1'b0;
+      fill_chain_valid <= 1'b0;
+      bucket_return_valid <= 1'b0;
+    end else begin
+      routed_taken <= return_taken;
+      routed_tag <= return_tag;
+      fill_valid <= return_history & table_fill[return_tag] & ~return_pushed;
+      fill_alloc_valid <= return_history & ~table_chain[return_tag];
+      fill_chain_valid <= return_history & table_chain[return_tag];
+      bucket_return_valid <= return_taken & table_bucket[return_tag];
+    end
+  end
+
+  tpf_clock_gate u_route_gate (
+    .clk         (clk),
+    .enable      (return_taken),
+    .test_enable (scan_en),
+    .gclk        (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
+    fill_line <= table_line[return_tag];
+    fill_alloc_addr <= table_addr[return_tag];
+    routed_aux <= table_aux[return_tag];
+    bucket_return_buffer <= table_bucket[return_tag] & table_aux[return_tag][0];
+    return_data <= return_pin_data;
+  end
+
+  assign fill_alloc_offset = routed_aux;
+  assign fill_chain_stream = routed_aux;
+
+  // miss table control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid <= '0;
@@ -627,7 +722,7 @@ module tpf_md_scheduler
         if (table_write && free_tag == 4'(t)) begin
           table_valid[t] <= 1'b1;
           table_issued[t] <= 1'b0;
-        end else if (return_taken && return_tag == 4'(t)) begin
+        end else if (routed_taken && routed_tag == 4'(t)) begin
           table_valid[t] <= 1'b0;
           table_issued[t] <= 1'b0;
         end else if (event_md_read && mc_md_tag == 4'(t)) begin
@@ -640,7 +735,7 @@ module tpf_md_scheduler
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (table_write && free_tag == 4'(t)) begin
-        table_fill[t] <= pick_read & read_fill[read_head] & ~read_head_pushed;
+        table_fill[t] <= pick_read & read_fill[read_head];
       end else if (push_match_table[t]) begin
         table_fill[t] <= 1'b0;
       end
@@ -680,22 +775,6 @@ module tpf_md_scheduler
     assign table_aux[t] = aux;
     assign table_addr[t] = addr;
   end
-
-  // return routing
-  logic return_history;
-
-  assign return_history = return_taken & ~table_bucket[return_tag];
-  assign event_return_dropped = return_valid & ~return_taken;
-
-  assign fill_valid = return_history & table_fill[return_tag];
-  assign fill_line = table_line[return_tag];
-  assign fill_alloc_valid = return_history & ~table_chain[return_tag];
-  assign fill_alloc_offset = table_aux[return_tag];
-  assign fill_alloc_addr = table_addr[return_tag];
-  assign fill_chain_valid = return_history & table_chain[return_tag];
-  assign fill_chain_stream = table_aux[return_tag];
-  assign bucket_return_valid = return_taken & table_bucket[return_tag];
-  assign bucket_return_buffer = table_aux[return_tag][0];
 
   // nothing queued, outstanding or waiting at the port
   assign idle = ~|read_valid

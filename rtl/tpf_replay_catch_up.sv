@@ -16,7 +16,9 @@ module tpf_replay_catch_up (
 
   output logic         first_valid,
   output logic [3:0]   first_offset,
-  output logic [39:0]  first_addr
+  output logic [39:0]  first_addr,
+  output logic         second_valid,
+  output logic [39:0]  second_addr
 );
 
   // misses of the three cycles before this one, oldest last
@@ -60,41 +62,9 @@ module tpf_replay_catch_up (
     assign history_addr[i] = stage;
   end
 
-  // the trigger entry and the five entries after it
-  logic [39:0] entries [12];
-  logic [39:0] successor [6];
-  logic [5:1]  in_line;
-
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      entries[i] = line_data[40*i +: 40];
-    end
-  end
-
-  logic [3:0] successor_offset [6];
-
-  for (genvar j = 0; j < 6; j++) begin : g_successor
-    logic [4:0] index;
-
-    // a chained line is taken from its entry 0, as if the trigger were entry -1
-    assign index = from_start ? 5'(j) - 5'd1 : {1'b0, trigger_offset} + 5'(j);
-    always_comb begin
-      successor[j] = 40'd0;
-      for (int i = 0; i < 12; i++) begin
-        successor[j] = successor[j] | ({40{index == 5'(i)}} & entries[i]);
-      end
-    end
-    assign successor_offset[j] = index[3:0];
-
-    if (j > 0) begin : g_in_line
-      assign in_line[j] = (index < {1'b0, line_end});
-    end
-  end
-
   // misses that left the FIFO in the four cycles after the trigger
   logic        after_valid [4];
   logic [39:0] after_addr [4];
-  logic [4:1]  seen;
 
   assign after_valid[0] = history_valid[2];
   assign after_addr[0] = history_addr[2];
@@ -105,17 +75,62 @@ module tpf_replay_catch_up (
   assign after_valid[3] = miss_valid;
   assign after_addr[3] = miss_addr;
 
-  // any order, because misses of other streams come in between
+  // Every entry is compared with the misses before the trigger offset is
+  // known, and only the one-bit results are selected by offset. This keeps the
+  // wide offset select out of the compare path.
+  logic [39:0] entries [12];
+  logic [11:0] entry_seen;
+
   always_comb begin
-    seen = 4'd0;
-    for (int j = 1; j <= 4; j++) begin
+    for (int i = 0; i < 12; i++) begin
+      entries[i] = line_data[40*i +: 40];
+      entry_seen[i] = 1'b0;
       for (int c = 0; c < 4; c++) begin
-        if (after_valid[c] & in_line[j] & (successor[j] == after_addr[c])) begin
-          seen[j] = 1'b1;
+        if (after_valid[c] & (entries[i] == after_addr[c])) begin
+          entry_seen[i] = 1'b1;
         end
       end
     end
-    seen = seen & {4{compare_misses}};
+  end
+
+  // the trigger entry and the six entries after it
+  logic [39:0] successor [7];
+  logic [3:0]  successor_offset [7];
+  logic [6:1]  in_line;
+  logic [4:1]  seen;
+
+  for (genvar j = 0; j < 7; j++) begin : g_successor
+    logic [4:0] index;
+
+    // a chained line is taken from its entry 0, as if the trigger were entry -1
+    assign index = from_start ? 5'(j) - 5'd1 : {1'b0, trigger_offset} + 5'(j);
+
+    always_comb begin
+      successor[j] = 40'd0;
+      for (int i = 0; i < 12; i++) begin
+        successor[j] = successor[j] | ({40{index == 5'(i)}} & entries[i]);
+      end
+    end
+
+    assign successor_offset[j] = index[3:0];
+
+    if (j > 0) begin : g_in_line
+      assign in_line[j] = (index < {1'b0, line_end});
+    end
+
+    // any order, because misses of other streams come in between
+    if (j > 0 && j < 5) begin : g_seen
+      logic hit;
+
+      always_comb begin
+        hit = 1'b0;
+        for (int i = 0; i < 12; i++) begin
+          hit = hit | ((index == 5'(i)) & entry_seen[i]);
+        end
+      end
+
+      assign seen[j] = compare_misses & in_line[j] & hit;
+    end
   end
 
   // start after the furthest successor already seen
@@ -123,27 +138,38 @@ module tpf_replay_catch_up (
 
   assign trigger_ok = !check_trigger | (successor[0] == trigger_addr);
 
+  // the entry after the first one to issue, for a miss in the commit cycle
   always_comb begin
     if (seen[4]) begin
       first_addr = successor[5];
       first_offset = successor_offset[5];
       first_valid = in_line[5];
+      second_addr = successor[6];
+      second_valid = in_line[6];
     end else if (seen[3]) begin
       first_addr = successor[4];
       first_offset = successor_offset[4];
       first_valid = in_line[4];
+      second_addr = successor[5];
+      second_valid = in_line[5];
     end else if (seen[2]) begin
       first_addr = successor[3];
       first_offset = successor_offset[3];
       first_valid = in_line[3];
+      second_addr = successor[4];
+      second_valid = in_line[4];
     end else if (seen[1]) begin
       first_addr = successor[2];
       first_offset = successor_offset[2];
       first_valid = in_line[2];
+      second_addr = successor[3];
+      second_valid = in_line[3];
     end else begin
       first_addr = successor[1];
       first_offset = successor_offset[1];
       first_valid = in_line[1];
+      second_addr = successor[2];
+      second_valid = in_line[2];
     end
     first_valid = first_valid & trigger_ok;
   end

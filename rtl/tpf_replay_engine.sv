@@ -66,6 +66,7 @@ module tpf_replay_engine
   logic [STREAMS-1:0] stream_skip;
   logic [STREAMS-1:0] stream_push;
   logic [STREAMS-1:0] stream_allocate;
+  logic [STREAMS-1:0] stream_allocate_push;
   logic [STREAMS-1:0] stream_chain_take;
   logic [STREAMS-1:0] stream_chain_clear;
   logic [STREAMS-1:0] stream_chain_load;
@@ -73,6 +74,8 @@ module tpf_replay_engine
   logic [STREAMS-1:0] stream_chain_need;
   logic [STREAMS-1:0] stream_pending;
   logic [STREAMS-1:0] stream_duplicate;
+  logic [STREAMS-1:0] stream_duplicate_next;
+  logic [STREAMS-1:0] stream_near;
   logic [STREAMS-1:0] stream_owns;
   logic [STREAMS-1:0] stream_live;
   logic [STREAMS-1:0] stream_release;
@@ -83,6 +86,42 @@ module tpf_replay_engine
   logic [21:0]        stream_fetch_line [STREAMS];
   logic [4:0]         stream_fetch_generation [STREAMS];
   logic [3:0]         stream_age [STREAMS];
+
+  // returns, registered at the pins because the data is valid in one cycle only
+  logic         return_alloc;
+  logic         return_chain;
+  logic [21:0]  return_line;
+  logic [3:0]   return_offset;
+  logic [39:0]  return_trigger;
+  logic [3:0]   return_stream;
+  logic [511:0] return_line_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_alloc <= 1'b0;
+      return_chain <= 1'b0;
+    end else begin
+      return_alloc <= fill_alloc_valid;
+      return_chain <= fill_chain_valid;
+    end
+  end
+
+  logic gclk_return;
+
+  tpf_clock_gate u_gate_return (
+    .clk         (clk),
+    .enable      (fill_alloc_valid | fill_chain_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_return)
+  );
+
+  always_ff @(posedge gclk_return) begin
+    return_line <= fill_line;
+    return_offset <= fill_alloc_offset;
+    return_trigger <= fill_alloc_addr;
+    return_stream <= fill_chain_stream;
+    return_line_data <= return_data;
+  end
 
   // line arriving this cycle
   logic         source_result;
@@ -98,16 +137,16 @@ module tpf_replay_engine
   logic         load_last;
 
   assign source_result = alloc_valid | (chain_result_valid & chain_result_hit);
-  assign source_return = fill_alloc_valid | fill_chain_valid;
-  assign load_data = source_result ? result_data : return_data;
+  assign source_return = return_alloc | return_chain;
+  assign load_data = source_result ? result_data : return_line_data;
 
   always_comb begin
     if (alloc_valid) begin
       load_line = alloc_line;
-    end else if (chain_result_valid) begin
+    end else if (source_result) begin
       load_line = chain_result_line;
     end else begin
-      load_line = fill_line;
+      load_line = return_line;
     end
   end
 
@@ -129,6 +168,8 @@ module tpf_replay_engine
   logic [1:0]  line_first;
   logic [1:0]  line_low;
   logic [1:0]  line_last;
+  logic [1:0]  line_held;
+  logic [1:0]  line_available;
   logic [1:0]  line_target;
   logic [1:0]  line_commit;
   logic [1:0]  line_issue;
@@ -136,31 +177,78 @@ module tpf_replay_engine
   logic [1:0]  line_release;
   logic [1:0]  line_drop;
   logic [1:0]  line_skip;
-  logic        register_free;
+  logic [1:0]  line_entry_match;
+  logic        line_open;
 
-  assign line_target[0] = !line_busy[0];
-  assign line_target[1] = line_busy[0] & !line_busy[1];
-  assign register_free = !line_busy[0] | !line_busy[1];
+  // a line is loaded on arrival into a register that stays held until its commit
+  assign line_available = ~line_busy & ~line_held;
+  assign line_target[0] = line_available[0];
+  assign line_target[1] = !line_available[0] & line_available[1];
+  assign line_open = !line_busy[0] | !line_busy[1];
 
-  // chained lines accepted this cycle
+  // chain results
+  logic        result_expected;
+  logic        fill_expected;
+  logic [4:0]  result_generation;
+  logic [4:0]  fill_generation;
+
+  always_comb begin
+    result_expected = 1'b0;
+    fill_expected = 1'b0;
+    result_generation = 5'd0;
+    fill_generation = 5'd0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (chain_result_stream == 4'(s)) begin
+        result_expected = stream_pending[s] & (stream_fetch_line[s] == chain_result_line);
+        result_generation = stream_fetch_generation[s];
+      end
+      if (return_stream == 4'(s)) begin
+        fill_expected = stream_pending[s] & (stream_fetch_line[s] == return_line);
+        fill_generation = stream_fetch_generation[s];
+      end
+    end
+  end
+
   logic        chain_hit;
   logic        chain_fill;
+  logic        chain_fill_displaced;
+  logic        chain_miss_refused;
+  logic        chain_arrival;
+  logic [3:0]  arrival_stream;
+  logic        header_ok;
 
-  // allocation
+  assign chain_hit = chain_result_valid & chain_result_hit & result_expected;
+  assign chain_fill = return_chain & fill_expected & !source_result;
+  assign chain_fill_displaced = return_chain & fill_expected & source_result;
+  assign chain_arrival = chain_hit | chain_fill;
+  assign arrival_stream = chain_hit ? chain_result_stream : return_stream;
+
+  assign chain_miss_valid = chain_result_valid & !chain_result_hit & result_expected;
+  assign chain_miss_line = chain_result_line;
+  assign chain_miss_stream = chain_result_stream;
+  assign chain_miss_refused = chain_miss_valid & !chain_miss_accept;
+
+  assign header_ok = (load_generation == (chain_hit ? result_generation : fill_generation))
+                   & !load_break
+                   & (load_count != 4'd0);
+
+  // allocation, decided on arrival
   logic        allocation_valid;
-  logic [3:0]  allocation_offset;
+  logic        allocation_candidate;
+  logic        allocation_meets_result;
+  logic        from_start;
   logic        first_valid;
   logic [3:0]  first_offset;
   logic [39:0] first_addr;
+  logic        second_valid;
+  logic [39:0] second_addr;
   logic        current_pass;
-  logic        allocation_want;
-  logic        allocation_accept;
-  logic        allocation_commit;
-  logic        bypass;
-  logic        port_full;
 
-  assign allocation_valid = replay_on & (alloc_valid | (fill_alloc_valid & !source_result));
-  assign allocation_offset = alloc_valid ? alloc_offset : fill_alloc_offset;
+  assign allocation_valid = replay_on & (alloc_valid | (return_alloc & !source_result));
+  assign allocation_meets_result = replay_on & return_alloc & source_result;
+
+  // the kind of line, not the stream check, picks the start, to keep the stream state out of the compare
+  assign from_start = source_result ? !alloc_valid : return_chain;
 
   tpf_replay_catch_up u_catch_up (
     .clk            (clk),
@@ -169,28 +257,122 @@ module tpf_replay_engine
     .miss_valid     (miss_valid),
     .miss_addr      (miss_addr),
     .line_data      (load_data[479:0]),
-    .trigger_offset (allocation_offset),
+    .trigger_offset (alloc_valid ? alloc_offset : return_offset),
     .line_end       (load_end),
-    .from_start     (chain_hit | chain_fill),
-    .compare_misses (alloc_valid | chain_hit | chain_fill),
-    .check_trigger  (fill_alloc_valid & !source_result),
-    .trigger_addr   (fill_alloc_addr),
+    .from_start     (from_start),
+    .compare_misses (alloc_valid | from_start),
+    .check_trigger  (return_alloc & !source_result),
+    .trigger_addr   (return_trigger),
     .first_valid    (first_valid),
     .first_offset   (first_offset),
-    .first_addr     (first_addr)
+    .first_addr     (first_addr),
+    .second_valid   (second_valid),
+    .second_addr    (second_addr)
   );
 
   // a line of the pass being recorded, never the open line or one from before a reset
   assign current_pass = ((load_line < open_line) & (load_generation == open_generation))
                       | (wrapped & (load_line > open_line) & (load_generation == open_generation - 5'd1));
 
-  assign allocation_want = allocation_valid & first_valid & current_pass & !(|stream_duplicate);
+  assign allocation_candidate = allocation_valid & first_valid & current_pass;
+
+  // allocation decision register
+  logic        candidate_allocate;
+  logic        candidate_near;
+  logic        candidate_dropped;
+  logic [1:0]  candidate_target;
+  logic        candidate_late;
+  logic [21:0] candidate_line;
+  logic [3:0]  candidate_end;
+  logic        candidate_last;
+  logic [21:0] candidate_next_line;
+  logic [4:0]  candidate_next_generation;
+  logic [3:0]  candidate_first_offset;
+  logic [39:0] candidate_first_addr;
+  logic        candidate_second_valid;
+  logic [39:0] candidate_second_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_allocate <= 1'b0;
+      candidate_near <= 1'b0;
+      candidate_dropped <= 1'b0;
+      candidate_target <= 2'd0;
+    end else begin
+      candidate_allocate <= allocation_candidate;
+      candidate_near <= |stream_near;
+      candidate_dropped <= allocation_meets_result;
+      candidate_target <= allocation_candidate ? line_target : 2'd0;
+    end
+  end
+
+  logic gclk_candidate;
+
+  tpf_clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (allocation_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk_candidate)
+  );
+
+  always_ff @(posedge gclk_candidate) begin
+    candidate_late <= alloc_valid;
+    candidate_line <= load_line;
+    candidate_end <= load_end;
+    candidate_last <= load_last;
+    candidate_next_line <= load_next_line;
+    candidate_next_generation <= load_next_generation;
+    candidate_first_offset <= first_offset;
+    candidate_first_addr <= first_addr;
+    candidate_second_valid <= second_valid;
+    candidate_second_addr <= second_addr;
+  end
+
+  assign line_held = candidate_target;
+
+  // allocation, committed a cycle after arrival
+  // A miss in the commit cycle equal to the first entry to issue moves the start
+  // on by one, because the line is first issued and confirmed in the cycle after.
+  logic        late_match;
+  logic        late_seen;
+  logic        start_valid;
+  logic [39:0] start_addr;
+  logic [3:0]  start_offset;
+  logic        duplicate;
+  logic        register_free;
+  logic        allocation_want;
+  logic        allocation_accept;
+  logic        allocation_commit;
+  logic        bypass;
+  logic        port_full;
+  logic        writer_push;
+
+  assign late_match = miss_valid & (miss_addr == candidate_first_addr);
+  assign late_seen = late_match & candidate_allocate & candidate_late;
+  assign start_valid = !late_seen | candidate_second_valid;
+  assign start_addr = late_seen ? candidate_second_addr : candidate_first_addr;
+  assign start_offset = candidate_first_offset + {3'd0, late_seen};
+  assign duplicate = late_seen ? (|stream_duplicate_next) : (|stream_duplicate);
+  assign register_free = |candidate_target;
+
+  assign allocation_want = candidate_allocate & replay_on & start_valid & !duplicate;
   assign allocation_accept = allocation_want & register_free;
-  assign bypass = allocation_accept & !port_full;
-  assign allocation_commit = allocation_accept & (!bypass | ({1'b0, first_offset} + 5'd1 < {1'b0, load_end}));
+  assign bypass = allocation_accept & !port_full & !writer_push;
+  assign allocation_commit = allocation_accept & (!bypass | ({1'b0, start_offset} + 5'd1 < {1'b0, candidate_end}));
 
   assign event_allocation = allocation_accept;
-  assign event_allocation_dropped = (allocation_want & !register_free) | (replay_on & fill_alloc_valid & source_result);
+  assign event_allocation_dropped = (allocation_want & !register_free) | candidate_dropped;
+
+  // streams untouched for two windows of 64 cycles are freed
+  logic [5:0] window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= 6'd0;
+    end else begin
+      window <= window + 6'd1;
+    end
+  end
 
   // stream slot, the lowest free one or else the least recently used
   logic [STREAMS-1:0] stream_free;
@@ -201,6 +383,7 @@ module tpf_replay_engine
   assign stream_free = ~stream_live;
   assign stream_chosen = (|stream_free) ? (stream_free & ~(stream_free - STREAMS'(1))) : stream_oldest;
   assign stream_allocate = allocation_accept ? stream_chosen : '0;
+  assign stream_allocate_push = bypass ? stream_chosen : '0;
   assign stream_victim = stream_allocate & stream_live;
 
   always_comb begin
@@ -215,6 +398,7 @@ module tpf_replay_engine
   logic [STREAMS-1:0] stream_owns_low;
   logic [STREAMS-1:0] stream_owns_waiting;
   logic [STREAMS-1:0] stream_keeps_active;
+  logic [STREAMS-1:0] stream_owns_last;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -223,12 +407,14 @@ module tpf_replay_engine
       stream_owns_low[s] = 1'b0;
       stream_owns_waiting[s] = 1'b0;
       stream_keeps_active[s] = 1'b0;
+      stream_owns_last[s] = 1'b0;
       for (int r = 0; r < 2; r++) begin
         if (line_busy[r] & (line_owner[r] == 4'(s))) begin
           stream_owns[s] = 1'b1;
           stream_owns_active[s] = stream_owns_active[s] | line_active[r];
           stream_owns_low[s] = stream_owns_low[s] | (line_active[r] & line_low[r]);
           stream_owns_waiting[s] = stream_owns_waiting[s] | !line_active[r];
+          stream_owns_last[s] = stream_owns_last[s] | (line_active[r] & line_last[r]);
           stream_keeps_active[s] = stream_keeps_active[s]
                                  | (line_active[r] & !(line_issue[r] & line_last[r]) & !line_drop[r]);
         end
@@ -236,8 +422,8 @@ module tpf_replay_engine
     end
   end
 
-  // the victim of an allocation only frees its lines, because the writer is
-  // closed in that cycle, which keeps the allocation out of the skip and confirm path
+  // the victim of an allocation only frees its lines, which keeps the
+  // allocation out of the skip and confirm path
   logic [1:0] line_victim;
 
   always_comb begin
@@ -256,60 +442,27 @@ module tpf_replay_engine
 
   assign line_release = line_drop | (line_busy & line_victim);
 
-  // chain results
-  logic        result_expected;
-  logic        fill_expected;
-  logic        result_release;
-  logic        fill_release;
-  logic [4:0]  result_generation;
-  logic [4:0]  fill_generation;
+  // A chained line is committed on arrival, because a cycle more at each line
+  // end costs a skipped entry per stream. A stream replaced by the allocation
+  // committed in the same cycle drops its line.
+  logic arrival_release;
+  logic arrival_victim;
+  logic chain_commit;
+  logic chain_stop;
 
   always_comb begin
-    result_expected = 1'b0;
-    fill_expected = 1'b0;
-    result_release = 1'b0;
-    fill_release = 1'b0;
-    result_generation = 5'd0;
-    fill_generation = 5'd0;
+    arrival_release = 1'b0;
+    arrival_victim = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (chain_result_stream == 4'(s)) begin
-        result_expected = stream_pending[s] & (stream_fetch_line[s] == chain_result_line);
-        result_release = stream_release[s];
-        result_generation = stream_fetch_generation[s];
-      end
-      if (fill_chain_stream == 4'(s)) begin
-        fill_expected = stream_pending[s] & (stream_fetch_line[s] == fill_line);
-        fill_release = stream_release[s];
-        fill_generation = stream_fetch_generation[s];
+      if (arrival_stream == 4'(s)) begin
+        arrival_release = stream_release[s];
+        arrival_victim = stream_chosen[s];
       end
     end
   end
 
-  logic        chain_fill_displaced;
-  logic        chain_miss_refused;
-  logic        chain_arrival;
-  logic [3:0]  arrival_stream;
-  logic        arrival_release;
-  logic        header_ok;
-  logic        chain_commit;
-  logic        chain_stop;
-
-  assign chain_hit = chain_result_valid & chain_result_hit & result_expected;
-  assign chain_fill = fill_chain_valid & fill_expected & !source_result;
-  assign chain_fill_displaced = fill_chain_valid & fill_expected & source_result;
-  assign chain_arrival = chain_hit | chain_fill;
-  assign arrival_stream = chain_hit ? chain_result_stream : fill_chain_stream;
-  assign arrival_release = chain_hit ? result_release : fill_release;
-
-  assign chain_miss_valid = chain_result_valid & !chain_result_hit & result_expected;
-  assign chain_miss_line = chain_result_line;
-  assign chain_miss_stream = chain_result_stream;
-  assign chain_miss_refused = chain_miss_valid & !chain_miss_accept;
-
-  assign header_ok = (load_generation == (chain_hit ? result_generation : fill_generation))
-                   & !load_break
-                   & (load_count != 4'd0);
-  assign chain_commit = chain_arrival & header_ok & register_free & !arrival_release;
+  assign chain_commit = chain_arrival & replay_on & header_ok & (|line_target) & !arrival_release
+                      & !(allocation_accept & arrival_victim);
   assign chain_stop = chain_arrival & !header_ok;
 
   // chain request
@@ -321,10 +474,27 @@ module tpf_replay_engine
   logic               request_stop;
   logic               request_take;
 
-  // a stream that waits for confirmations keeps one line register at most
+  // A stream that waits for confirmations keeps one line register at most.
+  // A stream whose own line is at its last entry asks without a free register,
+  // because that register is free by the time the line arrives. This stops for
+  // the rest of a 64-cycle window once an allocation finds no free register, so
+  // that chained lines do not keep both registers from new streams.
+  logic starved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starved <= 1'b0;
+    end else if (allocation_want & !register_free) begin
+      starved <= 1'b1;
+    end else if (window == 6'd63) begin
+      starved <= 1'b0;
+    end
+  end
+
   assign stream_wants = stream_chain_need & stream_can_take & ~stream_owns_waiting
                       & (~stream_owns_active | stream_owns_low)
-                      & {STREAMS{register_free & replay_on}};
+                      & ({STREAMS{line_open}} | (stream_owns_last & {STREAMS{!starved}}))
+                      & {STREAMS{replay_on}};
   assign stream_request = stream_wants & ~(stream_wants - STREAMS'(1));
   assign request_open = !chain_valid | chain_ready;
 
@@ -373,7 +543,7 @@ module tpf_replay_engine
                           | (request_open & request_stop & stream_request[s]);
       stream_chain_clear[s] = (chain_arrival & (arrival_stream == 4'(s)))
                             | (chain_miss_refused & (chain_result_stream == 4'(s)))
-                            | (chain_fill_displaced & (fill_chain_stream == 4'(s)));
+                            | (chain_fill_displaced & (return_stream == 4'(s)));
     end
   end
 
@@ -386,7 +556,6 @@ module tpf_replay_engine
   logic [1:0]  line_skip_candidate;
   logic [1:0]  line_eligible;
   logic        writer_open;
-  logic        writer_push;
   logic        pick_second;
   logic        served_first;
   logic [3:0]  writer_stream;
@@ -410,7 +579,7 @@ module tpf_replay_engine
 
   for (genvar r = 0; r < 2; r++) begin : g_skip
     assign line_skip_candidate[r] = line_busy[r] & line_active[r] & !line_drop[r] & line_owner_idle[r]
-                                  & miss_valid & (line_entry[r] == miss_addr);
+                                  & miss_valid & line_entry_match[r];
   end
 
   assign line_skip[0] = line_skip_candidate[0];
@@ -422,7 +591,10 @@ module tpf_replay_engine
 
   assign line_eligible = line_busy & line_active & ~line_drop & line_owner_can_take & ~line_skip_candidate;
 
-  assign writer_open = !allocation_accept & !port_full;
+  // An allocation candidate closes the writer unless a live stream is on its
+  // line, where it is most likely a duplicate. If it starts all the same, the
+  // writer keeps the port and the first successor waits in the line register.
+  assign writer_open = !(candidate_allocate & !candidate_near) & !port_full;
   assign writer_push = writer_open & (|line_eligible);
   assign pick_second = line_eligible[1] & (!line_eligible[0] | served_first);
   assign line_issue[0] = (writer_open & line_eligible[0] & !pick_second) | line_skip[0];
@@ -449,30 +621,21 @@ module tpf_replay_engine
                           & (line_owner[0] == line_owner[1]);
 
   // one address a cycle to the prefetch port, first successor of an allocation first
-  logic        push;
-  logic [39:0] push_addr;
-  logic        push_flag;
-  logic [21:0] push_line;
-  logic [3:0]  push_offset;
+  logic        port_push;
+  logic [39:0] port_addr;
 
-  assign push = bypass | writer_push;
-  assign push_addr = bypass ? first_addr : writer_entry;
-  assign push_flag = !bypass & writer_first;
-  assign push_line = allocation_accept ? load_line : writer_line;
-  assign push_offset = allocation_accept ? first_offset : writer_offset;
+  assign port_push = bypass | writer_push;
+  assign port_addr = bypass ? start_addr : writer_entry;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      stream_push[s] = bypass ? stream_allocate[s] : (writer_push & (writer_stream == 4'(s)));
+      stream_push[s] = writer_push & (writer_stream == 4'(s));
       stream_skip[s] = (line_skip[0] & (line_owner[0] == 4'(s))) | (line_skip[1] & (line_owner[1] == 4'(s)));
     end
   end
 
-  // line register loads
-  logic [3:0] arrival_owner;
-  logic       arrival_active;
-
-  assign arrival_owner = allocation_accept ? chosen_index : arrival_stream;
+  // line register commits, the allocation into its held register
+  logic arrival_active;
 
   always_comb begin
     arrival_active = 1'b1;
@@ -483,20 +646,15 @@ module tpf_replay_engine
     end
   end
 
-  assign line_commit = line_target & {2{allocation_commit | chain_commit}};
+  assign line_commit = (candidate_target & {2{allocation_commit}}) | (line_target & {2{chain_commit}});
+
+  logic [3:0] allocation_offset;
+  logic [3:0] chain_offset;
+
+  assign allocation_offset = start_offset + {3'd0, bypass};
 
   // a chained line also starts after the entries its stream's misses have passed
-  logic [3:0] commit_offset;
-
-  always_comb begin
-    if (allocation_accept) begin
-      commit_offset = first_offset + {3'd0, bypass};
-    end else if (first_valid) begin
-      commit_offset = first_offset;
-    end else begin
-      commit_offset = 4'd0;
-    end
-  end
+  assign chain_offset = first_valid ? first_offset : 4'd0;
 
   for (genvar r = 0; r < 2; r++) begin : g_line
     tpf_replay_line u_line (
@@ -506,15 +664,17 @@ module tpf_replay_engine
       .load           (replay_on & (source_result | source_return) & line_target[r]),
       .load_data      (load_data[479:0]),
       .commit         (line_commit[r]),
-      .commit_owner   (arrival_owner),
-      .commit_line    (load_line),
-      .commit_offset  (commit_offset),
-      .commit_end     (load_end),
-      .commit_active  (allocation_accept | arrival_active),
-      .commit_chained (!allocation_accept),
+      .commit_owner   (candidate_target[r] ? chosen_index : arrival_stream),
+      .commit_line    (candidate_target[r] ? candidate_line : load_line),
+      .commit_offset  (candidate_target[r] ? allocation_offset : chain_offset),
+      .commit_end     (candidate_target[r] ? candidate_end : load_end),
+      .commit_active  (candidate_target[r] | arrival_active),
+      .commit_chained (!candidate_target[r]),
       .issue          (line_issue[r]),
       .activate       (line_activate[r]),
       .release_line   (line_release[r]),
+      .miss_addr      (miss_addr),
+      .entry_match    (line_entry_match[r]),
       .busy           (line_busy[r]),
       .active         (line_active[r]),
       .owner          (line_owner[r]),
@@ -530,7 +690,8 @@ module tpf_replay_engine
   // replay buffer, rows 8s to 8s+7 for stream s
   logic        read_enable;
   logic [6:0]  read_address;
-  logic [63:0] read_data;
+  logic [63:0] buffer_data;
+  logic [40:0] read_data;
   logic        write_enable;
   logic [6:0]  write_address;
 
@@ -546,15 +707,73 @@ module tpf_replay_engine
   assign read_enable = |stream_read_request;
   assign write_enable = |stream_queue_write;
 
+  // write stage ahead of the macro
+  logic        stage_write;
+  logic [6:0]  stage_address;
+  logic [40:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_write <= 1'b0;
+    end else begin
+      stage_write <= write_enable;
+    end
+  end
+
+  logic gclk_stage;
+
+  tpf_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_stage)
+  );
+
+  always_ff @(posedge gclk_stage) begin
+    stage_address <= write_address;
+    stage_data <= {writer_first, writer_entry};
+  end
+
   tpf_rf_128x64 u_replay_buffer (
     .clk           (clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .read_data     (read_data),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    ({23'd0, push_flag, push_addr})
+    .read_data     (buffer_data),
+    .write_enable  (stage_write),
+    .write_address (stage_address),
+    .write_data    ({23'd0, stage_data})
   );
+
+  // The macro returns the old word for a row written at the same edge, so a
+  // read of the row in the write stage takes the staged word instead.
+  logic        forward_take;
+  logic        forward_valid;
+  logic [40:0] forward_data;
+
+  assign forward_take = read_enable & stage_write & (stage_address == read_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_valid <= 1'b0;
+    end else begin
+      forward_valid <= forward_take;
+    end
+  end
+
+  logic gclk_forward;
+
+  tpf_clock_gate u_gate_forward (
+    .clk         (clk),
+    .enable      (forward_take),
+    .test_enable (scan_en),
+    .gclk        (gclk_forward)
+  );
+
+  always_ff @(posedge gclk_forward) begin
+    forward_data <= stage_data;
+  end
+
+  assign read_data = forward_valid ? forward_data : buffer_data[40:0];
 
   // recency
   logic       touch_confirm;
@@ -570,17 +789,6 @@ module tpf_replay_engine
     for (int s = 0; s < STREAMS; s++) begin
       touch_allocate_age = touch_allocate_age | ({4{stream_chosen[s]}} & stream_age[s]);
       touch_confirm_age = touch_confirm_age | ({4{stream_touch_confirm[s]}} & stream_age[s]);
-    end
-  end
-
-  // streams untouched for two windows of 64 cycles are freed
-  logic [5:0] window;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window <= 6'd0;
-    end else begin
-      window <= window + 6'd1;
     end
   end
 
@@ -604,12 +812,12 @@ module tpf_replay_engine
       .confirm              (stream_confirm[s]),
       .read_request         (stream_read_request[s]),
       .read_row             (stream_read_row[s]),
-      .read_data            (read_data[40:0]),
+      .read_data            (read_data),
       .push                 (stream_push[s]),
-      .push_addr            (push_addr),
-      .push_flag            (push_flag),
-      .push_line            (push_line),
-      .push_offset          (push_offset),
+      .push_addr            (writer_entry),
+      .push_flag            (writer_first),
+      .push_line            (writer_line),
+      .push_offset          (writer_offset),
       .queue_write          (stream_queue_write[s]),
       .write_row            (stream_write_row[s]),
       .can_take             (stream_can_take[s]),
@@ -618,9 +826,16 @@ module tpf_replay_engine
       .skip_line            (line_skip[0] ? line_index[0] : line_index[1]),
       .skip_offset          (line_skip[0] ? line_offset[0] : line_offset[1]),
       .allocate             (stream_allocate[s]),
-      .load_next_line       (load_next_line),
-      .load_next_generation (load_next_generation),
-      .load_last            (load_last),
+      .allocate_push        (stream_allocate_push[s]),
+      .allocate_addr        (start_addr),
+      .allocate_line        (candidate_line),
+      .allocate_offset      (start_offset),
+      .load_next_line       (candidate_next_line),
+      .load_next_generation (candidate_next_generation),
+      .load_last            (candidate_last),
+      .chain_next_line      (load_next_line),
+      .chain_next_generation (load_next_generation),
+      .chain_last           (load_last),
       .depth_reload         (depth_reload),
       .chain_take           (stream_chain_take[s]),
       .chain_clear          (stream_chain_clear[s]),
@@ -630,9 +845,13 @@ module tpf_replay_engine
       .fetch_line           (stream_fetch_line[s]),
       .fetch_generation     (stream_fetch_generation[s]),
       .pending              (stream_pending[s]),
-      .candidate_line       (load_line),
-      .candidate_offset     (first_offset),
+      .candidate_line       (candidate_line),
+      .candidate_offset     (candidate_first_offset),
+      .candidate_next_offset (candidate_first_offset + 4'd1),
       .duplicate            (stream_duplicate[s]),
+      .duplicate_next       (stream_duplicate_next[s]),
+      .arrival_line         (load_line),
+      .arrival_near         (stream_near[s]),
       .owns_register        (stream_owns[s]),
       .live                 (stream_live[s]),
       .release_registers    (stream_release[s]),
@@ -650,8 +869,8 @@ module tpf_replay_engine
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .push           (push),
-    .push_addr      (push_addr),
+    .push           (port_push),
+    .push_addr      (port_addr),
     .full           (port_full),
     .mc_pf_valid    (mc_pf_valid),
     .mc_pf_addr     (mc_pf_addr),

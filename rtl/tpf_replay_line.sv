@@ -18,6 +18,9 @@ module tpf_replay_line (
   input  logic         activate,
   input  logic         release_line,
 
+  input  logic [39:0]  miss_addr,
+  output logic         entry_match,
+
   output logic         busy,
   output logic         active,
   output logic [3:0]   owner,
@@ -94,6 +97,17 @@ module tpf_replay_line (
   end
 
   assign entry = (offset < 4'd12) ? entries[offset] : 40'd0;
+
+  // every entry is compared with the miss, so that the offset selects one bit
+  logic [11:0] entry_equal;
+
+  always_comb begin
+    entry_match = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      entry_equal[i] = (entries[i] == miss_addr);
+      entry_match = entry_match | ((offset == 4'(i)) & entry_equal[i]);
+    end
+  end
   assign first = chained & (offset == 4'd0);
   assign last = (offset + 4'd1 == line_end);
 

@@ -31,9 +31,16 @@ module tpf_replay_stream #(
   input  logic [3:0]  skip_offset,
 
   input  logic        allocate,
+  input  logic        allocate_push,
+  input  logic [39:0] allocate_addr,
+  input  logic [21:0] allocate_line,
+  input  logic [3:0]  allocate_offset,
   input  logic [21:0] load_next_line,
   input  logic [4:0]  load_next_generation,
   input  logic        load_last,
+  input  logic [21:0] chain_next_line,
+  input  logic [4:0]  chain_next_generation,
+  input  logic        chain_last,
   input  logic [3:0]  depth_reload,
   input  logic        chain_take,
   input  logic        chain_clear,
@@ -46,7 +53,11 @@ module tpf_replay_stream #(
 
   input  logic [21:0] candidate_line,
   input  logic [3:0]  candidate_offset,
+  input  logic [3:0]  candidate_next_offset,
   output logic        duplicate,
+  output logic        duplicate_next,
+  input  logic [21:0] arrival_line,
+  output logic        arrival_near,
 
   input  logic        owns_register,
   output logic        live,
@@ -87,23 +98,36 @@ module tpf_replay_stream #(
   assign idle = !expected_valid;
 
   // where a pushed address goes
-  logic next_slot;
-  logic push_expected;
-  logic push_next;
+  logic        next_slot;
+  logic        push_any;
+  logic [21:0] entry_line;
+  logic [3:0]  entry_offset;
+  logic        push_expected;
+  logic        push_next;
+  logic        write_expected;
+  logic        write_next;
 
   assign next_slot = next_valid | arriving;
+  assign push_any = allocate ? allocate_push : push;
+  assign entry_line = allocate ? allocate_line : push_line;
+  assign entry_offset = allocate ? allocate_offset : push_offset;
 
   always_comb begin
     if (confirm) begin
-      push_expected = push & !next_slot;
-      push_next = push & next_slot & (count == 3'd0);
+      push_expected = push_any & !next_slot;
+      push_next = push_any & next_slot & (count == 3'd0);
+      write_expected = !next_slot;
+      write_next = next_slot & (count == 3'd0);
     end else begin
-      push_expected = push & !expected_valid;
-      push_next = push & expected_valid & !next_slot & (count == 3'd0);
+      push_expected = push_any & !expected_valid;
+      push_next = push_any & expected_valid & !next_slot & (count == 3'd0);
+      write_expected = !expected_valid;
+      write_next = expected_valid & !next_slot & (count == 3'd0);
     end
   end
 
-  assign queue_write = push & !allocate & !push_expected & !push_next;
+  // the writer is closed in an allocation cycle, so only its own push writes a row
+  assign queue_write = push & !write_expected & !write_next;
 
   // expected address
   logic        expected_load;
@@ -116,7 +140,7 @@ module tpf_replay_stream #(
 
   always_comb begin
     if (allocate) begin
-      expected_d = push_addr;
+      expected_d = allocate_addr;
     end else if (confirm & next_valid) begin
       expected_d = next;
     end else if (confirm & arriving) begin
@@ -128,7 +152,7 @@ module tpf_replay_stream #(
 
   always_comb begin
     if (allocate) begin
-      expected_valid_d = push;
+      expected_valid_d = allocate_push;
     end else if (confirm) begin
       expected_valid_d = next_slot | push;
     end else begin
@@ -182,8 +206,8 @@ module tpf_replay_stream #(
     expected_line_d = expected_line;
     expected_offset_d = expected_offset;
     if (allocate | push_expected) begin
-      expected_line_d = push_line;
-      expected_offset_d = push_offset;
+      expected_line_d = entry_line;
+      expected_offset_d = entry_offset;
     end else if (confirm & next_slot & popped_flag) begin
       expected_line_d = issue_line;
       expected_offset_d = 4'd0;
@@ -201,12 +225,12 @@ module tpf_replay_stream #(
   always_comb begin
     issue_line_d = issue_line;
     issue_offset_d = issue_offset;
-    if (push) begin
-      issue_line_d = push_line;
-      issue_offset_d = push_offset + 4'd1;
+    if (push_any) begin
+      issue_line_d = entry_line;
+      issue_offset_d = entry_offset + 4'd1;
     end else if (allocate) begin
-      issue_line_d = push_line;
-      issue_offset_d = push_offset;
+      issue_line_d = allocate_line;
+      issue_offset_d = allocate_offset;
     end else if (skip) begin
       issue_line_d = skip_line;
       issue_offset_d = skip_offset + 4'd1;
@@ -240,21 +264,42 @@ module tpf_replay_stream #(
   );
 
   always_ff @(posedge gclk_fetch) begin
-    fetch_line <= load_next_line;
-    fetch_generation <= load_next_generation;
+    if (allocate) begin
+      fetch_line <= load_next_line;
+      fetch_generation <= load_next_generation;
+    end else begin
+      fetch_line <= chain_next_line;
+      fetch_generation <= chain_next_generation;
+    end
   end
 
   // duplicate range from the expected to the issue position
+  logic line_above_expected;
+  logic line_at_expected;
+  logic line_below_issue;
+  logic line_at_issue;
   logic above_expected;
   logic below_issue;
+  logic next_above_expected;
+  logic next_below_issue;
   logic range_wraps;
 
-  assign above_expected = (candidate_line > expected_line)
-                        | ((candidate_line == expected_line) & (candidate_offset >= expected_offset));
-  assign below_issue = (candidate_line < issue_line)
-                     | ((candidate_line == issue_line) & (candidate_offset <= issue_offset));
+  assign line_above_expected = (candidate_line > expected_line);
+  assign line_at_expected = (candidate_line == expected_line);
+  assign line_below_issue = (candidate_line < issue_line);
+  assign line_at_issue = (candidate_line == issue_line);
   assign range_wraps = (expected_line > issue_line);
+
+  assign above_expected = line_above_expected | (line_at_expected & (candidate_offset >= expected_offset));
+  assign below_issue = line_below_issue | (line_at_issue & (candidate_offset <= issue_offset));
   assign duplicate = live & (range_wraps ? (above_expected | below_issue) : (above_expected & below_issue));
+
+  assign next_above_expected = line_above_expected | (line_at_expected & (candidate_next_offset >= expected_offset));
+  assign next_below_issue = line_below_issue | (line_at_issue & (candidate_next_offset <= issue_offset));
+  assign arrival_near = live & ((arrival_line == expected_line) | (arrival_line == issue_line));
+
+  assign duplicate_next = live & (range_wraps ? (next_above_expected | next_below_issue)
+                                              : (next_above_expected & next_below_issue));
 
   // end of life
   logic drained;
@@ -325,7 +370,7 @@ module tpf_replay_stream #(
 
       if (allocate) begin
         ended <= load_last;
-      end else if (chain_end | (chain_load & load_last)) begin
+      end else if (chain_end | (chain_load & chain_last)) begin
         ended <= 1'b1;
       end
 

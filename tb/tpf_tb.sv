@@ -236,6 +236,16 @@ module tpf_tb
     end
   end
 
+  // reads of the first history lines
+  int low_line_limit = 0;
+  longint low_line_reads = 0;
+
+  always @(posedge clk_mc) begin
+    if (mc_md_valid && mc_md_ready && !mc_md_write && mc_md_addr - setup.hist_base < 40'(low_line_limit)) begin
+      low_line_reads++;
+    end
+  end
+
   // clk_mc loses its configuration while rst_fab_n is low
   int fab_reset_mc_edges = 0;
   int fab_reset_prefetches = 0;
@@ -1089,6 +1099,9 @@ module tpf_tb
     if ((lookups_after - lookups_before) + (displaced_after - displaced_before) != misses_after - misses_before) begin
       fail($sformatf("%0d lookups and %0d displaced for %0d unconfirmed misses", lookups_after - lookups_before, displaced_after - displaced_before, misses_after - misses_before));
     end
+    if (displaced_after == displaced_before) begin
+      fail($sformatf("no lookup displaced in %0d misses at full rate with the update queue full", misses_after - misses_before));
+    end
     if ((displaced_after - displaced_before) * 4 > (lookups_after - lookups_before) + 8) begin
       fail($sformatf("%0d lookups displaced against %0d lookups at k = 2", displaced_after - displaced_before, lookups_after - lookups_before));
     end
@@ -1103,6 +1116,7 @@ module tpf_tb
     setup_t value;
     logic [39:0] groups [4] [$];
     logic [39:0] filler [$];
+    longint history_reads_before;
     watchdog_us = 60.0;
     value = default_setup();
     value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4);
@@ -1162,6 +1176,28 @@ module tpf_tb
     end
     drain();
     wait_md_idle();
+
+    // the fills stay in the cache, so a second replay reads no history line
+    set_ctrl(CTRL_REPLAY | (32'd7 << 4));
+    u_model.recording = 0;
+    wait_mc(300);
+    u_model.forget_prefetches();
+    low_line_limit = 12;
+    history_reads_before = low_line_reads;
+    u_mesh.enable = 1;
+    for (int group = 0; group < 4; group++) begin
+      send(groups[group][0]);
+      wait_mc(40);
+      send_paced(groups[group], 1, 35, 8);
+      wait_mc(60);
+      expect_prefetched($sformatf("sequence %0d from the cache", group), groups[group], 1, 35);
+    end
+    if (low_line_reads != history_reads_before) begin
+      fail($sformatf("%0d reads of history lines 0 to 11, which were filled into the cache", low_line_reads - history_reads_before));
+    end
+    drain();
+    set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd7 << 4));
+    u_model.recording = 1;
 
     // new lines land in the slots of the replayed ones while their writes are held
     filler = make_group(57, 512 * 12 - u_model.recorded_count, 0);
