@@ -575,8 +575,8 @@ continues in order through the entries of that line and the lines that the
 chain headers name. A stream never issues beyond the rules of :doc:`plan`,
 section Replay engine, so it never issues an entry of the open line, of a line
 with another generation, or after a break. A stream issues each position at most
-once, and no stream starts at a position that a live stream has issued or
-expects. Within one pass of a repeating sequence no address is prefetched twice
+once, and no stream starts at a position between a live stream's expected
+position and its issue position, inclusive. Within one pass of a repeating sequence no address is prefetched twice
 by streams that follow the same history. Coverage is not complete, because
 entries can be skipped at a line end (about 91% are prefetched with two
 interleaved streams), and a test must not expect every successor.

@@ -80,9 +80,11 @@ keeps room for 16 streams.
 Lookup pipeline
 ---------------
 
-A miss takes six clk_mc cycles from the FIFO output register to the first
-prefetch on index and metadata hits. The limit is eight, which leaves two cycles
-for registers that placement may call for.
+A miss takes seven clk_mc cycles from the FIFO output register to the first
+prefetch on index and metadata hits, against a limit of eight. The plan had
+six. The first placement showed allocation, stream choice and the queue writer
+too deep for one cycle, so allocation was split into a decide and a commit
+stage.
 
 .. list-table:: Lookup pipeline
    :header-rows: 1
@@ -104,9 +106,13 @@ for registers that placement may call for.
      - tag compare, open-line check, twelve-way select of the trigger entry and its
        successors, trigger check (entry equals the miss)
    * - 4
-     - catch-up compare, duplicate check, stream allocation, first successor to the
-       prefetch output register, line loaded into a line register
+     - decide: catch-up compare of every entry against the four misses after the
+       trigger, current-pass and header checks, line register reserved, all
+       registered
    * - 5
+     - commit: duplicate check, stream allocation, first successor to the
+       prefetch output register, line register committed
+   * - 6
      - ``mc_pf_valid`` driven from the prefetch output register
 
 The stream compare of cycle 0 arrives late, so the index port access for a
@@ -354,12 +360,15 @@ allocation read, and goes through these steps.
    line after it with the generation before.
 #. For a trigger hit, the first four successors are compared, in any order, with
    the four misses that left the FIFO after the trigger, and the stream starts
-   after the furthest successor seen. An allocation from a return skips this
-   step.
+   after the furthest successor seen. A miss in the commit cycle that equals
+   the first successor to issue moves the start on by one. An allocation from
+   a return skips this step.
 #. If the first position to issue lies between a live stream's expected
    position and its issue position, inclusive and with wrap, no stream starts.
-#. A line register must be free in that cycle, or the allocation is dropped and
-   counted in allocations_dropped. An allocation from a return that meets a
+#. A line register must be free when the allocation is decided, or the
+   allocation is dropped and counted in allocations_dropped. The register is
+   reserved until the commit, and chained lines arriving in between use the
+   other one. An allocation from a return that meets a
    cache result in the same cycle is dropped and counted too.
 #. The lowest free stream is taken. If none is free, the stream least recently
    confirmed or allocated is replaced.
@@ -368,8 +377,13 @@ allocation read, and goes through these steps.
    the stream's queue at one a cycle.
 
 Two 512-bit line registers feed one queue writer. A stream asks for its next
-line when six or fewer entries remain in its line register, its queue has room
-and no chain read of its own is outstanding. A stream that waits for
+line when six or fewer entries remain in its line register, its queue has room,
+no chain read of its own is outstanding, and a line register is free or its own
+active line is on its last entry. The second case is turned off for the rest of
+a 64-cycle window once an allocation has been dropped for want of a register,
+so that chained lines cannot hold both registers. A chained line is committed
+in the cycle it arrives. One that finds no free register, or whose stream is
+replaced in that cycle, is asked for again. A stream that waits for
 confirmations keeps at most one line register. The chain read goes to the
 metadata cache port, and a miss there goes to the scheduler, which may refuse it
 until it can queue it. The chained line is loaded at offset 0, after the same
@@ -445,9 +459,13 @@ command goes first while fewer than ``batch_limit`` commands have been taken in
 a row for a row match, and 0 turns this off. A read takes the lowest free tag
 when it is chosen.
 
-The read return is captured at the pins in every cycle and routed by the miss
-table in the next: a history line to the cache fill and to its allocation or
-chain requester, a bucket to its merge buffer.
+The read return is captured at the pins in every cycle. In the next cycle the
+miss table routes it into registers, with a second 512-bit data register loaded
+only for a taken return, and one cycle later a history line goes to the cache
+fill and to its allocation or chain requester, a bucket to its merge buffer. A
+queue head's DRAM address is formed a cycle after the head changes, so a queued
+command can be chosen two cycles after it reaches the head. A read head whose
+line the packer is offering to the cache waits.
 
 Metadata budget
 ~~~~~~~~~~~~~~~
