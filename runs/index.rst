@@ -46,5 +46,14 @@ and macros.
      - none
      - none
      - 19,649
+   * - P2
+     - STREAMS 8, commit dc891be
+     - placement
+     - -30
+     - -0.35
+     - not timed
+     - none
+     - none
+     - 20,198
 
-Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`.
+Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`.

@@ -27,7 +27,7 @@ colours = {
     "u_config": (140, 140, 60),
 }
 background = (255, 255, 255)
-other = (170, 170, 170)
+other = (205, 205, 205)
 macro_colour = (40, 40, 40)
 
 pixels = [[background] * width for _ in range(height)]
@@ -42,13 +42,17 @@ def paint(box, colour):
         for x in range(max(x0, 0), min(x1 + 1, width)):
             row[x] = colour
 
-# cells, then macros on top
-for instance in block.getInsts():
-    master = instance.getMaster()
-    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP"):
-        continue
-    unit = instance.getName().split("/")[0]
-    paint(instance.getBBox(), colours.get(unit, other))
+# gates in grey, then registers by unit, then macros
+# Synthesis keeps hierarchical names on registers only.
+cells = [instance for instance in block.getInsts()
+         if not instance.getMaster().isBlock() and instance.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")]
+for instance in cells:
+    if "/" not in instance.getName():
+        paint(instance.getBBox(), other)
+for instance in cells:
+    unit = instance.getName().replace("\\", "").split("/")[0]
+    if unit in colours:
+        paint(instance.getBBox(), colours[unit])
 
 for instance in block.getInsts():
     if instance.getMaster().isBlock():
