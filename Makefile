@@ -27,6 +27,10 @@ floorplan-check: build/tpf/placed.odb
 picture: build/tpf/placed.odb
 	openroad -python -no_splash scripts/layout_picture.py build/tpf/placed.odb build/tpf/placed.png 2.5
 
+# whole sign-off run; the flow ends at placement, so the layout checks stand in signoff/pending
+signoff: place
+	signoff run $(TOML) --out build/signoff/tpf
+
 # protocol models, outside ci
 model:
 	bash model/run.sh
