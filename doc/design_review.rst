@@ -155,8 +155,9 @@ covers it. Rows S1 to S4 come from a second reading of the plan.
 Weaknesses found while building
 -------------------------------
 
-These limits of the design as built are accepted, and the specification states
-each of them.
+These limits of the design as built are accepted and stated in the
+specification, except the last, which breaks a rule of the specification and
+is open.
 
 .. list-table:: Weaknesses
    :header-rows: 1
@@ -186,3 +187,14 @@ each of them.
      - A register added to the lookup pipeline must move the four-miss window
        with it.
      - ``+test=replay``
+   * - Six sequences replayed interleaved, at one miss every one to three
+       cycles and with every miss sampled, prefetch some addresses twice within
+       4 to 18 misses. A stream that waits at a line end is overtaken, and a
+       trigger on the next line starts a second stream outside the first one's
+       range. A chained line that arrives late is compared with the misses of
+       the last four cycles only, so its stream is never confirmed, is freed,
+       and a later trigger issues its entries again.
+     - Open. The rule that no address is prefetched twice within one pass
+       stands. A trial fix that let an allocation replace an overtaken stream
+       broke ``+test=streams`` and was withdrawn.
+     - a directed case outside the bench; no bench run covers it yet
