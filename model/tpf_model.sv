@@ -104,10 +104,17 @@ module tpf_model
     if (outstanding.exists(address)) begin
       outstanding.delete(address);
     end
-    if (taken_positions.exists(address) && taken_positions[address].size() >= 16) begin
-      void'(taken_positions[address].pop_front());
+    if (!taken_positions.exists(address)) begin
+      taken_positions[address] = {};
     end
-    taken_positions[address].push_back(number);
+
+    // misses outside recording never source a prefetch, so they keep no slot
+    if (kind != EXCLUDED) begin
+      if (taken_positions[address].size() >= 16) begin
+        void'(taken_positions[address].pop_front());
+      end
+      taken_positions[address].push_back(number);
+    end
   endfunction
 
   function automatic int taken_total();

@@ -825,7 +825,7 @@ module tpf_tb
     logic [511:0] expected;
     logic [39:0] address;
     address = setup.index_base + 40'(set);
-    bucket = u_controller.dram.exists(address) ? u_controller.dram[address] : '0;
+    bucket = u_controller.dram_value(address);
     expected = '0;
     foreach (entries[slot]) begin
       if (slot < 8) begin
@@ -916,7 +916,7 @@ module tpf_tb
     for (int slot = 0; slot < 8; slot++) begin
       expected[64*slot +: 39] = make_entry(triggers[8 - slot], 22'(8 - slot), 4'd0);
     end
-    bucket = u_controller.dram.exists(bucket_address) ? u_controller.dram[bucket_address] : '0;
+    bucket = u_controller.dram_value(bucket_address);
     if (bucket != expected) begin
       fail($sformatf("bucket %0d after eight evictions: %h, expected %h", set, bucket, expected));
     end
@@ -940,11 +940,11 @@ module tpf_tb
     wait_mc(300);
 
     // only the miss counted 128 evicts its set's entry
-    bucket = u_controller.dram.exists(value.index_base + 40'(index_set(successors[0][0]))) ? u_controller.dram[value.index_base + 40'(index_set(successors[0][0]))] : '0;
+    bucket = u_controller.dram_value(value.index_base + 40'(index_set(successors[0][0])));
     if (bucket != '0) begin
       fail($sformatf("miss %h counted 120 was sampled at k = 7: its set's entry was evicted", probe_early));
     end
-    bucket = u_controller.dram.exists(value.index_base + 40'(index_set(successors[1][0]))) ? u_controller.dram[value.index_base + 40'(index_set(successors[1][0]))] : '0;
+    bucket = u_controller.dram_value(value.index_base + 40'(index_set(successors[1][0])));
     if (bucket_entry(bucket, 0) != make_entry(successors[1][0], 22'd1, 4'd1)) begin
       fail($sformatf("miss %h counted 128 at k = 7 did not evict its set's entry: slot 0 holds %h", probe_sampled, bucket_entry(bucket, 0)));
     end
@@ -971,7 +971,7 @@ module tpf_tb
         end
       end
     end
-    bucket = u_controller.dram.exists(bucket_address) ? u_controller.dram[bucket_address] : '0;
+    bucket = u_controller.dram_value(bucket_address);
     if (bucket != expected) begin
       fail($sformatf("bucket %0d after the swap: %h, expected %h", set, bucket, expected));
     end
@@ -1116,6 +1116,16 @@ module tpf_tb
     setup_t value;
     logic [39:0] groups [4] [$];
     logic [39:0] filler [$];
+    logic [39:0] decoy [$];
+    logic [39:0] decoy_line_addr;
+    logic [511:0] decoy_line;
+    int decoy_issued;
+    logic [39:0] cold [6] [$];
+    int not_started;
+    int accounted;
+    int cold_reads;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
     longint history_reads_before;
     watchdog_us = 60.0;
     value = default_setup();
@@ -1128,12 +1138,25 @@ module tpf_tb
     for (int group = 0; group < 4; group++) begin
       groups[group] = make_group(4 + group, 36);
     end
+    decoy = make_group(8, 12);
+    foreach (cold[line]) begin
+      cold[line] = make_group(60 + line, 12);
+    end
     filler = make_group(9, 3120, 0);
     power_on(value);
 
-    // learn the four sequences
+    // learn a decoy line and the four sequences
     u_mesh.idle_percent = 75;
     u_mesh.enable = 1;
+    decoy_line_addr = setup.hist_base + 40'(u_model.recorded_count / ENTRIES_PER_LINE);
+    foreach (decoy[position]) begin
+      send(decoy[position]);
+    end
+    foreach (cold[line]) begin
+      foreach (cold[line][position]) begin
+        send(cold[line][position]);
+      end
+    end
     for (int group = 0; group < 4; group++) begin
       foreach (groups[group][position]) begin
         send(groups[group][position]);
@@ -1153,6 +1176,10 @@ module tpf_tb
     wait_mc(3300);
     drain();
     wait_md_idle();
+
+    // the decoy line now holds another address at its trigger position
+    decoy_line = u_controller.dram[decoy_line_addr];
+    u_controller.dram[decoy_line_addr][39:0] = decoy[0] ^ 40'h10_0000;
 
     // replay all four at once, each trigger missing the cache
     u_controller.spurious_percent = 2;
@@ -1177,12 +1204,26 @@ module tpf_tb
     drain();
     wait_md_idle();
 
+    // the decoy trigger alone, with every stream and line register free
+    u_mesh.enable = 1;
+    send(decoy[0]);
+    wait_mc(400);
+    decoy_issued = 0;
+    for (int position = 1; position < ENTRIES_PER_LINE; position++) begin
+      decoy_issued += (u_model.prefetched(decoy[position]) != 0);
+    end
+    if (decoy_issued != 0) begin
+      fail($sformatf("%0d decoy entries prefetched after a return whose trigger entry differs from the miss", decoy_issued));
+    end
+    u_controller.dram[decoy_line_addr] = decoy_line;
+    drain();
+
     // the fills stay in the cache, so a second replay reads no history line
     set_ctrl(CTRL_REPLAY | (32'd7 << 4));
     u_model.recording = 0;
     wait_mc(300);
     u_model.forget_prefetches();
-    low_line_limit = 12;
+    low_line_limit = 19;
     history_reads_before = low_line_reads;
     u_mesh.enable = 1;
     for (int group = 0; group < 4; group++) begin
@@ -1193,9 +1234,48 @@ module tpf_tb
       expect_prefetched($sformatf("sequence %0d from the cache", group), groups[group], 1, 35);
     end
     if (low_line_reads != history_reads_before) begin
-      fail($sformatf("%0d reads of history lines 0 to 11, which were filled into the cache", low_line_reads - history_reads_before));
+      fail($sformatf("%0d reads of history lines 0 to 18, which were filled into the cache", low_line_reads - history_reads_before));
     end
     drain();
+
+    // cold returns among trigger hits inside a live range
+    wait_mc(300);
+    read_counter(COUNT_ALLOCATIONS_DROPPED, dropped_before);
+    low_line_limit = 1 + $size(cold);
+    history_reads_before = low_line_reads;
+    u_mesh.enable = 1;
+    send(groups[0][0]);
+    foreach (cold[line]) begin
+      for (int round = 0; round < 20; round++) begin
+        send(groups[0][2]);
+        send(groups[0][3]);
+      end
+      send(cold[line][0]);
+    end
+    for (int round = 0; round < 150; round++) begin
+      send(groups[0][2]);
+      send(groups[0][3]);
+    end
+    drain();
+    wait_mc(300);
+    not_started = 0;
+    foreach (cold[line]) begin
+      int started;
+      started = 0;
+      for (int position = 1; position < ENTRIES_PER_LINE; position++) begin
+        started += (u_model.prefetched(cold[line][position]) != 0);
+      end
+      not_started += (started == 0);
+    end
+    cold_reads = int'(low_line_reads - history_reads_before);
+    read_counter(COUNT_ALLOCATIONS_DROPPED, dropped_after);
+    accounted = int'(dropped_after - dropped_before);
+    $display("bench: %0d of %0d cold lines read, %0d cold triggers started no stream, %0d allocations dropped", cold_reads, $size(cold), not_started, accounted);
+
+    // a line that was read and started no stream had its allocation dropped
+    if (not_started - ($size(cold) - cold_reads) > accounted) begin
+      fail($sformatf("%0d of %0d cold lines read, %0d started no stream, but only %0d allocations counted as dropped", cold_reads, $size(cold), not_started, accounted));
+    end
     set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd7 << 4));
     u_model.recording = 1;
 

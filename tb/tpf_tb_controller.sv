@@ -134,6 +134,14 @@ module tpf_tb_controller
     pf_transfer_before = 0;
   endfunction
 
+  // a conditional expression would create the key, so read it this way
+  function automatic logic [511:0] dram_value(logic [39:0] address);
+    if (dram.exists(address)) begin
+      return dram[address];
+    end
+    return '0;
+  endfunction
+
   function automatic logic [511:0] dram_read(logic [39:0] address);
     int line;
     if (dram.exists(address)) begin
