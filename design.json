@@ -91,7 +91,8 @@
       "+test=wrap",
       "+test=streams",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

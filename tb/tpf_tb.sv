@@ -671,6 +671,14 @@ module tpf_tb
     end
   endtask
 
+  task automatic expect_counter_unchanged(int number, string name, logic [31:0] earlier);
+    logic [31:0] value;
+    read_counter(number, value);
+    if (value != earlier) begin
+      fail($sformatf("counter %s moved from %0d to %0d", name, earlier, value));
+    end
+  endtask
+
   // sustained one miss and one prefetch per cycle on a learnt sequence
   task automatic test_workload();
     setup_t value;
@@ -1572,6 +1580,86 @@ module tpf_tb
       end
     end
     drain();
+    test_slots();
+    final_history_check();
+    check_counters();
+  endtask
+
+  // eight streams on one line, then slots after idle windows
+  task automatic test_slots();
+    logic [39:0] sequence_a [$];
+    int prefetch_count;
+    logic [31:0] allocations;
+    logic [31:0] dropped;
+    watchdog_us += 20.0;
+    sequence_a = make_group(40, 48);
+    wait_mc(300);
+    u_ahb.set(REG_CHAIN_DEPTH, 32'd1);
+    setup.chain_depth = 1;
+    set_ctrl(CTRL_RECORD | (32'd0 << 4));
+    set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4));
+    u_model.recording = 1;
+    u_model.repeat_window = 0;
+
+    // learn four whole lines after the open line of the last pass
+    u_mesh.idle_percent = 75;
+    u_mesh.enable = 1;
+    foreach (sequence_a[index]) begin
+      send(sequence_a[index]);
+    end
+    wait_mc(300);
+    drain();
+    wait_md_idle();
+    set_ctrl(CTRL_REPLAY);
+    u_model.recording = 0;
+
+    // one stream per trigger, each starting below the ranges of the others
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    for (int position = 46; position >= 39; position--) begin
+      send(sequence_a[position]);
+      wait_mc(8);
+    end
+    wait_mc(40);
+    expect_prefetched("eight streams on line 3", sequence_a, 40, 47);
+
+    // every stream is idle for two windows, so none is live
+    wait_mc(300);
+    prefetch_count = u_model.prefetched(sequence_a[40]);
+    send(sequence_a[39]);
+    wait_mc(40);
+    if (u_model.prefetched(sequence_a[40]) == prefetch_count) begin
+      fail("no stream started where a stream ended before two idle windows");
+    end
+
+    // five streams on line 3, a sixth at the start of line 1
+    wait_mc(300);
+    for (int position = 46; position >= 42; position--) begin
+      send(sequence_a[position]);
+      wait_mc(8);
+    end
+    send(sequence_a[12]);
+    wait_mc(60);
+    read_counter(COUNT_ALLOCATIONS, allocations);
+    read_counter(COUNT_ALLOCATIONS_DROPPED, dropped);
+    prefetch_count = u_model.prefetched(sequence_a[23]);
+    send(sequence_a[21]);
+    wait_mc(60);
+    if (u_model.prefetched(sequence_a[23]) != prefetch_count) begin
+      fail("a stream started inside the range of a live stream");
+    end
+    expect_counter_unchanged(COUNT_ALLOCATIONS, "allocations", allocations);
+    expect_counter_unchanged(COUNT_ALLOCATIONS_DROPPED, "allocations_dropped", dropped);
+    drain();
+  endtask
+
+  task automatic test_slots_alone();
+    setup_t value;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4);
+    value.chain_depth = 1;
+    power_on(value);
+    test_slots();
     final_history_check();
     check_counters();
   endtask
@@ -2056,6 +2144,7 @@ module tpf_tb
       "yield": test_yield();
       "wrap": test_wrap();
       "streams": test_streams();
+      "slots": test_slots_alone();
       "registers": test_registers();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
