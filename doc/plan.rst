@@ -826,7 +826,10 @@ their scan twins, and taps at one per 25 um of each row plus two end caps.
      - 158.92 x 251.64 um
 
 Width and height are rounded down to whole sites (0.054 um) and rows
-(0.27 um). The starting utilization measured by the floorplan check is 52.5%.
+(0.27 um), which gives 2,863 sites by 916 rows. The floorplan stage takes these
+two counts as numbers and no longer derives them from the netlist, so the
+outline stays fixed while the netlist changes. The starting utilization
+measured by the floorplan check is 52.5%.
 
 The fakeram macros have all their pins on M4 along the long west edge, so they
 are placed in R0, MX, MY or R180 and never rotated by 90 degrees. The index

@@ -18,39 +18,9 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# area entering placement
-# Plain flops are counted at the size of their scan twins, and taps at one
-# per 25 um of each row plus two end caps.
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    dict lappend macros [$master getName] $inst
-    continue
-  }
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-
-set utilization 0.53
-set aspect 1.6
-set tap [$db findMaster TAPCELL_ASAP7_75t_L]
-set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
-set tap_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-  set height [snap [expr {$width * $aspect}] $row_height]
-  set tap_total [expr {$height / $row_height * (ceil($width / 25.0) + 6) * $tap_area}]
-}
-puts [format "cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $tap_total $width $height]
+# frozen core of 2,863 sites by 916 rows, derived in doc/plan.rst
+set width [expr {2863 * $site_width}]
+set height [expr {916 * $row_height}]
 
 # outline
 set margin 2.16

@@ -73,3 +73,10 @@ min = 1000
 [[goal]]
 figure = "bench_metadata_gap_min_cycles"
 min = 4
+
+# frozen outline, fixed at RTL freeze: core 154.60 x 247.32 um from the 53%
+# starting utilization at aspect 1.6, die 158.92 x 251.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 39980
+max = 40000
