@@ -9,3 +9,4 @@ Mazzanova-TPF
    integration
    design_review
    skew_schedule
+   handoff

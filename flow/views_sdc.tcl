@@ -1,4 +1,6 @@
-set corners slow
+# One corner a session, because the port budgets count from the register
+# nearest the mean clock arrival, which the constraints pick at each corner.
+set corners [dict get {SS slow FF fast} $::env(TPF_CORNER)]
 source flow/common.tcl
 set mode $::env(TPF_MODE)
 
@@ -8,4 +10,4 @@ read_spef $build/views/tpf.spef
 set clock_tree_built 1
 read_constraints constraints/$mode.sdc
 
-write_sdc -no_timestamp $build/views/tpf_$mode.sdc
+write_sdc -no_timestamp $build/views/tpf_${mode}_$::env(TPF_CORNER).sdc

@@ -1,6 +1,25 @@
+# levels of the balanced tree, matched in this order
+# Each row is a level name, instance-name patterns and master patterns. A
+# cell on a clock net that matches no row is counted as "other".
+set levels {
+  {"clock mux"              {}                       {AO2* OA2* AND* OR*}}
+  {"port buffer"            {input* clk_*_port_*}    {}}
+  {"trunk buffer"           {clk_*_trunk_*}          {}}
+  {"CTS buffer"             {clkbuf_* CTS_*}         {}}
+  {"leaf driver"            {clk_*_leaf_*}           {}}
+  {"clock gate clone"       {*_split[0-9]*}          {}}
+  {"clock gate"             {}                       {ICG*}}
+  {"schedule leaf buffer"   {schedule_leaf_*}        {}}
+  {"schedule macro buffer"  {schedule_macro_*}       {}}
+  {"CTS dummy load"         {clkload*}               {}}
+}
+set offset_prefix offset_
+set window {clk_mc {270 350} clk_mesh {0 350}}
+
 set odb $::env(TPF_CHECK_ODB)
 set spef [expr {[info exists ::env(TPF_CHECK_SPEF)] ? $::env(TPF_CHECK_SPEF) : ""}]
-set output $::env(TPF_SCHEDULE_RST)
+set document $::env(TPF_SCHEDULE_RST)
+set failures {}
 
 # slow corner alone, clocks propagated
 set ::corners {slow}
@@ -19,6 +38,9 @@ foreach net [$block getNets] {
   }
 }
 if {$spef ne ""} {
+  if {![file exists $spef]} {
+    error "no SPEF at $spef"
+  }
   read_spef $spef
   set parasitics "parasitics from [file tail $spef]"
 } elseif {$routed} {
@@ -27,216 +49,373 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "parasitics estimated from placement"
 }
+set picosecond [sta::time_sta_ui 1e-12]
 
-# sinks and their kind
-set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] [list $pin register]
+proc ps {value} {
+  expr {$value / $::picosecond}
 }
+
+proc clean {name} {
+  string map {\\ {}} $name
+}
+
+proc property {object name} {
+  set found [odb::dbStringProperty_find $object $name]
+  if {$found eq "NULL" || $found eq ""} {
+    return ""
+  }
+  string trim [$found getValue]
+}
+
+# sinks
+set sinks [dict create]
+set pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] register
+  dict set pins [get_full_name $pin] $pin
+}
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+  lappend macros $inst
+  foreach pin [get_pins -of_objects [sta::find_instance [clean [$inst getName]]]] {
     if {[get_property $pin is_clock]} {
-      dict set sinks [get_full_name $pin] [list $pin macro]
+      dict set sinks [get_full_name $pin] macro
+      dict set pins [get_full_name $pin] $pin
     }
   }
 }
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
+if {![dict size $sinks]} {
+  lappend failures "the database has no clock pins of registers or macros"
 }
-foreach port [get_ports {mesh_* mc_* ahb_*}] {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $pins {
-    if {[get_property $pin is_port]} continue
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $registers $cell]} continue
-    foreach clock_pin [get_pins -of_objects [get_cells $cell]] {
-      set name [get_full_name $clock_pin]
-      if {[dict exists $sinks $name] && [lindex [dict get $sinks $name] 1] eq "register"} {
-        dict set sinks $name [list $clock_pin port]
-      }
-    }
-  }
+if {![llength $macros]} {
+  lappend failures "the database has no macros"
 }
 
-set causes {
-  macro "launched early so that the macro's read data has setup margin into its capture registers"
-  port "aligned with the other port registers of its clock"
-  register "delayed by its own buffer toward the other registers of its clock"
-}
-
-# latencies against the window
-set picosecond [sta::time_sta_ui 1e-12]
-set failures 0
+# latency of every sink
 set timing [dict create]
 set clock_sinks [dict create]
-set unclocked {}
-dict for {name entry} $sinks {
-  set pin [lindex $entry 0]
+dict for {name kind} $sinks {
+  set pin [dict get $pins $name]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
-    puts "FAIL $name is reached by [llength $clocks] clocks"
-    lappend unclocked $name
-    incr failures
+    lappend failures "$name is reached by [llength $clocks] clocks"
     continue
   }
   set clock [get_name [lindex $clocks 0]]
-  set early [expr {[get_property $pin arrival_min_rise] / $picosecond}]
-  set late [expr {[get_property $pin arrival_max_rise] / $picosecond}]
-  set inside [expr {$clock eq "clk_mc" ? $early >= 270 && $late <= 350 : $clock eq "clk_mesh" ? $late <= 350 : 1}]
-  if {!$inside} {
-    incr failures
+  set early [ps [get_property $pin arrival_min_rise]]
+  set late [ps [get_property $pin arrival_max_rise]]
+  set inside 1
+  if {[dict exists $window $clock]} {
+    lassign [dict get $window $clock] low high
+    set inside [expr {$early >= $low && $late <= $high}]
   }
   dict set timing $name [list $clock $early $late $inside]
-  dict incr clock_sinks $clock
+  dict lappend clock_sinks $clock $name
+}
+foreach clock {clk_mc clk_mesh clk_fab} {
+  if {![dict exists $clock_sinks $clock]} {
+    lappend failures "no sink is timed on $clock"
+  }
 }
 
-# scheduled sinks
-# A sink is scheduled when a schedule_* buffer lies on its clock path, so
-# the walk goes down from each such buffer through buffers, inverters and
-# clock gates. A buffer above every sink of its clock moves the whole clock
-# and sets no offset, so it is listed apart.
-proc sinks_below {net} {
-  set found {}
+# walk of the clock nets
+# The walk enters buffers and inverters at A, clock gates at CLK and the
+# clock muxes at any input, and stops at sinks. Every cell it passes is
+# either an offset buffer or a balancing cell.
+set tree [dict create]
+set below [dict create]
+proc walk {net clock path} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set name [clean [$inst getName]]
     set pin [[$iterm getMTerm] getName]
-    set name [string map {\\ {}} "[$inst getName]/$pin"]
-    if {[dict exists $::sinks $name]} {
-      lappend found $name
+    if {[dict exists $::sinks "$name/$pin"]} {
+      foreach buffer $path {
+        dict lappend ::below $buffer "$name/$pin"
+      }
       continue
     }
     set master [[$inst getMaster] getName]
-    if {!([regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A") && !([string match ICG* $master] && $pin eq "CLK")} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend found {*}[sinks_below [$out getNet]]
-      }
+    if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master]} {
+      if {$pin ne "A"} continue
+    } elseif {[string match ICG* $master]} {
+      if {$pin ne "CLK"} continue
+    } elseif {![regexp {^(AO2|OA2|AND|OR)} $master]} {
+      continue
     }
+    if {[dict exists $::tree $name]} continue
+    set output [lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0]
+    dict set ::tree $name [list $clock $master $pin [$inst getName]]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set next $path
+    if {[string match $::offset_prefix* $name]} {
+      lappend next $name
+    }
+    walk [$output getNet] $clock $next
   }
-  return $found
 }
-set scheduled [dict create]
-set common [dict create]
-foreach inst [$block getInsts] {
-  if {![string match schedule_* [$inst getName]]} continue
-  set buffer [string map {\\ {}} [$inst getName]]
-  set below {}
-  foreach out [$inst getITerms] {
-    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-      lappend below {*}[sinks_below [$out getNet]]
-    }
-  }
-  set below [lmap name [lsort -unique $below] {expr {[dict exists $timing $name] ? $name : [continue]}}]
-  set counts [dict create]
-  foreach name $below {
-    dict incr counts [lindex [dict get $timing $name] 0]
-  }
-  set whole [expr {[dict size $counts] > 0}]
-  dict for {clock count} $counts {
-    if {$count < [dict get $clock_sinks $clock]} {
-      set whole 0
-    }
-  }
-  if {$whole} {
-    dict for {clock count} $counts {
-      dict lappend common $clock $buffer
-    }
+foreach clock {clk_mc clk_mesh clk_fab} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend failures "clock port $clock is missing or unconnected"
     continue
   }
-  foreach name $below {
-    dict lappend scheduled $name $buffer
-  }
+  walk [$port getNet] $clock {}
 }
 
-set rows {}
-set others [dict create]
-dict for {name times} $timing {
-  lassign $times clock early late inside
-  if {[dict exists $scheduled $name]} {
-    lappend rows [list $name $clock [lindex [dict get $sinks $name] 1] [lsort [dict get $scheduled $name]] $early $late $inside]
+# balancing cells by level
+set summary [dict create]
+set offset_buffers [dict create]
+dict for {name entry} $tree {
+  lassign $entry clock master input_pin raw
+  if {[string match $offset_prefix* $name]} {
+    dict set offset_buffers $name $raw
+    continue
+  }
+  set level other
+  foreach row $levels {
+    lassign $row label names masters
+    set matched 0
+    foreach pattern $names {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    foreach pattern $masters {
+      if {[string match $pattern $master]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      set level $label
+      break
+    }
+  }
+  set early {}
+  set late {}
+  set pin [sta::find_pin "$raw/$input_pin"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    lappend failures "the timer does not find $name/$input_pin"
   } else {
-    dict lappend others $clock [list $early $late $inside]
+    set early [ps [get_property $pin arrival_min_rise]]
+    set late [ps [get_property $pin arrival_max_rise]]
+  }
+  dict lappend summary [list $clock $level] [list $early $late]
+}
+
+# offset sinks
+# The clock flow records the intended offset, the cause and the slack
+# before on each offset buffer. The slack after is measured here, on the
+# paths that the cause names: from the register for launch, into it for
+# capture.
+proc path_slack {args} {
+  set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach end $ends {
+    set slack [ps [get_property $end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set offsets {}
+set offset_sinks [dict create]
+foreach buffer [lsort [dict keys $offset_buffers]] {
+  set inst [$block findInst [dict get $offset_buffers $buffer]]
+  set offset [property $inst tpf_offset_ps]
+  set cause [property $inst tpf_cause]
+  set before [property $inst tpf_slack_before_ps]
+  set roles [regexp -all -inline {launch|capture} $cause]
+  if {![string is double -strict $offset]} {
+    lappend failures "$buffer has no tpf_offset_ps"
+  }
+  if {$cause eq ""} {
+    lappend failures "$buffer has no tpf_cause"
+  } elseif {![llength $roles]} {
+    lappend failures "the cause of $buffer says neither launch nor capture"
+  }
+  if {![string is double -strict $before]} {
+    lappend failures "$buffer has no tpf_slack_before_ps"
+  }
+  if {![dict exists $below $buffer]} {
+    lappend failures "$buffer drives no clock pin"
+    continue
+  }
+  foreach sink [lsort -unique [dict get $below $buffer]] {
+    if {![dict exists $timing $sink]} continue
+    set cell [get_cells -of_objects [dict get $pins $sink]]
+    set after {}
+    if {"launch" in $roles} {
+      lappend after [path_slack -from $cell]
+    }
+    if {"capture" in $roles} {
+      lappend after [path_slack -to $cell]
+    }
+    set after [lmap value $after {expr {$value eq "" ? [continue] : $value}}]
+    set after [expr {[llength $after] ? [tcl::mathfunc::min {*}$after] : ""}]
+    dict lappend offset_sinks $sink $buffer
+    lappend offsets [list $sink $buffer $offset $cause $before $after]
   }
 }
 
-# table
-set file [open $output w]
-puts $file ".. Generated by scripts/skew_schedule.tcl from $odb, $parasitics."
+# common target of each clock, from the sinks without an offset
+set targets [dict create]
+dict for {clock names} $clock_sinks {
+  set lates [lsort -real [lmap name $names {expr {[dict exists $offset_sinks $name] ? [continue] : [lindex [dict get $timing $name] 2]}}]]
+  if {[llength $lates]} {
+    dict set targets $clock [lindex $lates [expr {[llength $lates] / 2}]]
+  }
+}
+
+# macro clock pins
+set macro_rows {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+  set name [clean [$inst getName]]
+  set planned [property $inst tpf_planned_ps]
+  if {![string is double -strict $planned]} {
+    lappend failures "macro $name has no tpf_planned_ps"
+    set planned ""
+  }
+  foreach sink [lsort [dict keys $sinks $name/*]] {
+    if {![dict exists $timing $sink]} continue
+    lappend macro_rows [list $sink [[$inst getMaster] getName] $planned]
+  }
+}
+
+# window at every listed sink
+set listed [concat [lmap row $offsets {lindex $row 0}] [lmap row $macro_rows {lindex $row 0}]]
+foreach sink [lsort -unique $listed] {
+  lassign [dict get $timing $sink] clock early late inside
+  if {!$inside} {
+    lappend failures [format "%s lies outside the %s window, early %.1f ps, late %.1f ps" $sink $clock $early $late]
+  }
+}
+
+proc number {value} {
+  expr {$value eq "" ? "none" : [format %.1f $value]}
+}
+proc range {pairs index} {
+  set values [lmap pair $pairs {expr {[lindex $pair $index] eq "" ? [continue] : [lindex $pair $index]}}]
+  if {![llength $values]} {
+    return none
+  }
+  format %.1f [expr {$index ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+}
+
+# document
+set file [open $document w]
+puts $file ".. Generated by scripts/skew_schedule.tcl from [file tail $odb], $parasitics. Do not edit."
 puts $file ""
 puts $file "Clock skew schedule"
 puts $file "==================="
 puts $file ""
-puts $file "Latencies are at the slow corner with the 5% early and late derates of the"
-puts $file "functional constraints. The clk_mc window is 270 to 350 ps at every sink, and"
-puts $file "clk_mesh sinks must be at most 350 ps. A sink is scheduled when a"
-puts $file "``schedule_*`` buffer lies on its clock path and not on the path of every"
-puts $file "other sink of its clock."
-dict for {clock buffers} $common {
-  puts $file ""
-  puts $file "On the path of every $clock sink, and so setting no offset:"
-  puts $file "[join [lmap buffer [lsort $buffers] {string cat ``$buffer``}] {, }]."
-}
+puts $file "Latencies are clock arrivals at the slow corner (SS) with the 5% early and"
+puts $file "late derates of the functional constraints, in ps from the clock port. The"
+puts $file "clk_mc window is 270 to 350 ps, early and late, at every sink, and clk_mesh"
+puts $file "sinks are at most 350 ps late."
 puts $file ""
-if {[llength $rows]} {
-  puts $file ".. csv-table:: Scheduled sinks"
-  puts $file "   :header: Sink, Clock, Buffers, Cause, Early (ps), Late (ps), In window"
-  puts $file ""
-  foreach row [lsort -index 0 $rows] {
-    lassign $row name clock kind buffers early late inside
-    puts $file [format {   "``%s``", %s, "%s", "%s", %.1f, %.1f, %s} $name $clock [join $buffers { }] [dict get $causes $kind] $early $late [expr {$inside ? "yes" : "no"}]]
-  }
-} else {
-  puts $file "No sink has a scheduled offset in this database."
-}
+puts $file "Balanced tree"
+puts $file "-------------"
 puts $file ""
-puts $file ".. list-table:: Other sinks"
+puts $file "Every sink without an offset buffer is balanced to the common target of its"
+puts $file "clock by the tree itself. The cells of the tree are counted by level, with the"
+puts $file "range of the clock arrival at their clock inputs."
+puts $file ""
+puts $file ".. list-table:: Balancing cells"
 puts $file "   :header-rows: 1"
 puts $file ""
-puts $file "   * - Clock"
-foreach heading {Sinks "Earliest (ps)" "Latest (ps)" "Outside the window"} {
-  puts $file "     - $heading"
+foreach heading {Clock Level Cells "Earliest (ps)" "Latest (ps)"} {
+  puts $file "   [expr {$heading eq "Clock" ? "* -" : "  -"}] $heading"
 }
-foreach clock [lsort [dict keys $others]] {
-  set members [dict get $others $clock]
-  set outside [llength [lmap member $members {expr {[lindex $member 2] ? [continue] : 1}}]]
+set order [concat [lmap row $levels {lindex $row 0}] other]
+foreach clock {clk_mc clk_mesh clk_fab} {
+  foreach level $order {
+    if {![dict exists $summary [list $clock $level]]} continue
+    set pairs [dict get $summary [list $clock $level]]
+    puts $file "   * - $clock"
+    puts $file "     - $level"
+    puts $file "     - [llength $pairs]"
+    puts $file "     - [range $pairs 0]"
+    puts $file "     - [range $pairs 1]"
+  }
+}
+puts $file ""
+puts $file ".. list-table:: Sinks by clock"
+puts $file "   :header-rows: 1"
+puts $file ""
+foreach heading {Clock Sinks "With an offset" "Common target (ps)" "Earliest (ps)" "Latest (ps)" "Outside the window"} {
+  puts $file "   [expr {$heading eq "Clock" ? "* -" : "  -"}] $heading"
+}
+foreach clock [lsort [dict keys $clock_sinks]] {
+  set names [dict get $clock_sinks $clock]
+  set pairs [lmap name $names {lrange [dict get $timing $name] 1 2}]
+  set outside [llength [lmap name $names {expr {[lindex [dict get $timing $name] 3] ? [continue] : 1}}]]
+  set offset_count [llength [lmap name $names {expr {[dict exists $offset_sinks $name] ? 1 : [continue]}}]]
   puts $file "   * - $clock"
-  puts $file "     - [llength $members]"
-  puts $file "     - [format %.1f [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]]"
-  puts $file "     - [format %.1f [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]]"
-  puts $file "     - [expr {$clock in {clk_mc clk_mesh} ? $outside : "no limit"}]"
+  puts $file "     - [llength $names]"
+  puts $file "     - $offset_count"
+  puts $file "     - [expr {[dict exists $targets $clock] ? [number [dict get $targets $clock]] : "none"}]"
+  puts $file "     - [range $pairs 0]"
+  puts $file "     - [range $pairs 1]"
+  puts $file "     - [expr {[dict exists $window $clock] ? $outside : "no limit"}]"
 }
-if {[llength $unclocked]} {
+puts $file ""
+puts $file "Scheduled offsets"
+puts $file "-----------------"
+puts $file ""
+if {[llength $offsets]} {
+  puts $file "Each sink below is clocked through an ``$offset_prefix*`` buffer, set away from the"
+  puts $file "common target of its clock for the paths named in its cause. The offset is the"
+  puts $file "intended late offset at SS, and the slack after is measured on this database."
   puts $file ""
-  puts $file "These clock pins are reached by no clock or by more than one:"
+  puts $file ".. csv-table:: Sinks with a scheduled offset"
+  puts $file "   :header: Sink, Buffer, Offset (ps), Cause, Slack before (ps), Slack after (ps), Early (ps), Late (ps), In window"
   puts $file ""
-  foreach name [lsort $unclocked] {
-    puts $file "- ``$name``"
+  foreach row [lsort -index 0 $offsets] {
+    lassign $row sink buffer offset cause before after
+    lassign [dict get $timing $sink] clock early late inside
+    puts $file [format {   "``%s``", ``%s``, %s, "%s", %s, %s, %.1f, %.1f, %s} $sink $buffer [expr {$offset eq "" ? "not recorded" : $offset}] [expr {$cause eq "" ? "not recorded" : [string map {\" '} $cause]}] [expr {$before eq "" ? "not recorded" : $before}] [number $after] $early $late [expr {$inside ? "yes" : "no"}]]
+  }
+} else {
+  puts $file "No sink has a scheduled offset in this database: there is no ``$offset_prefix*``"
+  puts $file "buffer on any clock net."
+}
+puts $file ""
+puts $file "Macro clock pins"
+puts $file "----------------"
+puts $file ""
+puts $file ".. csv-table:: Macro clock pins"
+puts $file "   :header: Pin, Macro, Planned late (ps), Early (ps), Late (ps), Late less planned (ps), In window"
+puts $file ""
+foreach row $macro_rows {
+  lassign $row sink master planned
+  lassign [dict get $timing $sink] clock early late inside
+  set difference [expr {$planned eq "" ? "" : $late - $planned}]
+  puts $file [format {   "``%s``", %s, %s, %.1f, %.1f, %s, %s} $sink $master [expr {$planned eq "" ? "not recorded" : $planned}] $early $late [number $difference] [expr {$inside ? "yes" : "no"}]]
+}
+if {[llength $failures]} {
+  puts $file ""
+  puts $file "Failures"
+  puts $file "--------"
+  puts $file ""
+  puts $file "The schedule does not hold on this database:"
+  puts $file ""
+  foreach failure $failures {
+    puts $file "- [string map {* \\*} $failure]"
   }
 }
 close $file
 
 # summary
-set outside [llength [lmap row $rows {expr {[lindex $row 6] ? [continue] : 1}}]]
-puts "skew schedule: [llength $rows] scheduled sinks, $outside of them outside the window, written to $output"
-dict for {clock buffers} $common {
-  puts "  above every $clock sink: [lsort $buffers]"
+puts "skew schedule: [llength $offsets] sinks with an offset, [llength $macro_rows] macro clock pins, written to $document"
+foreach failure [lrange $failures 0 20] {
+  puts "FAIL $failure"
 }
-set shown 0
-foreach row [lsort -index 0 $rows] {
-  lassign $row name clock kind buffers early late inside
-  if {$kind eq "macro" || (!$inside && [incr shown] <= 10)} {
-    puts [format "  %-50s %-8s %-8s early %7.1f  late %7.1f  %s" $name $clock $kind $early $late [expr {$inside ? "" : "outside"}]]
-  }
-}
-if {$failures} {
-  puts "skew_schedule: $failures failures"
+if {[llength $failures]} {
+  puts "skew_schedule: [llength $failures] failures"
   exit 1
 }
 puts "skew_schedule: pass"

@@ -1,0 +1,429 @@
+Hand-off
+========
+
+The processor carries twelve instances of ``tpf``, one beside each memory
+controller channel. Each instance is a hard block of 158.922 x 251.64 um in
+ASAP7, delivered as the views below. The block's function, ports and registers
+are given in :doc:`interface`, and its clocking, resets and configuration as
+seen by the processor in :doc:`integration`. This document covers what the
+integration of the layout and timing needs. Every measured figure stands in
+the section Figures of the last run.
+
+Views
+-----
+
+``make views`` writes every view from the final database into the build
+folder, and ``make release-views`` copies the committed ones into ``views/``
+with a manifest. The GDS, the netlist and the SPEF are not committed. The
+manifest gives their size and SHA-256 and the commit that built them.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - File
+     - Committed
+     - Contents
+   * - ``tpf.gds``
+     - no
+     - layout, standard cells included, macros as empty cells
+   * - ``tpf.v``
+     - no
+     - flat netlist
+   * - ``tpf.spef``
+     - no
+     - parasitics extracted from the routed database
+   * - ``tpf.lef``
+     - yes
+     - abstract with signal pins, supply pins and obstructions
+   * - ``tpf_SS.lib``, ``tpf_FF.lib``
+     - yes
+     - timing model at SS (0.63 V, 100 C) and FF, one corner a file
+   * - ``tpf_func_SS.sdc``, ``tpf_func_FF.sdc``, ``tpf_shift_SS.sdc``,
+       ``tpf_shift_FF.sdc``
+     - yes
+     - constraints of the two modes at each corner, as written by the timer
+   * - ``tpf_scan_chains.txt``
+     - yes
+     - scan chain order
+   * - ``skew_schedule.rst``
+     - yes
+     - clock skew schedule, also in :doc:`skew_schedule`
+   * - ``MANIFEST``
+     - yes
+     - sizes, SHA-256 and commit of the views
+
+The constraint views are written once for each corner, because every port
+budget counts from the register nearest the mean clock arrival, and that
+register is picked at each corner. A reader at FF must take the FF file.
+
+The views are checked as their users read them by ``make check-views``, which
+runs three checks on the views of the build folder.
+
+.. list-table:: View checks
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Method and limit
+   * - LEF
+     - The abstract is compared with the GDS: the outline, each signal pin's
+       layer, rectangle and edge against its labelled pin shape, the supply
+       pins against the M9 straps, and every shape on M1 to M7 against the
+       obstructions. Shapes are compared exactly, to the database unit.
+   * - Liberty
+     - The model of each corner is timed as a block of a larger design, and
+       the flat netlist with its SPEF is timed under the same constraints. The
+       clock tree paths must lie within 1 ps of the flat design's earliest and
+       latest sink arrival, and every port slack within 5 ps of the flat one.
+       The model is timed with the 5% derates, as a larger design applies
+       them. The 5 ps allow for the interpolation of the model's load tables
+       and are a fifth of the smallest setup uncertainty (25 ps).
+   * - SDC
+     - A fresh OpenROAD session reads the netlist, the SPEF and each written
+       SDC with plain ``read_sdc``. Its worst setup and hold slack at SS and
+       FF must lie within 1 ps of the sign-off run's timing reports of the
+       same database, which print to 0.1 ps.
+
+Placement
+---------
+
+The block is placed in R0, MX, MY or R180. Every signal pin lies on a layer
+whose preferred direction is perpendicular to its edge (M3 and M5 on the
+north and south edges, M4 and M6 on the west edge), and the supply straps are
+vertical on M9. A rotation by 90 degrees would turn both against the
+preferred direction of their layers, so R90, R270, MXR90 and MYR90 are not
+allowed. The LEF states ``SYMMETRY X Y`` to match.
+
+A mirror moves the pins to the opposite edge and the straps with them. MX
+puts the mesh link on the south edge and the controller ports on the north
+edge. MY puts AHB-Lite on the east edge and moves the M9 straps by the
+mirror about the block's vertical center line. The processor's M9 grid and
+bumps must then follow the straps, and the bump pattern relative to the straps
+must stay as in Power, because the static drop was computed with that
+pattern.
+
+No signal uses M8 or M9 over the block. In the views of R3 the obstructions
+cover M1 to M9 from x = 0 to 156.762 um, so the 2.16 um margin on the east
+edge is free.
+
+Pins
+----
+
+The controller pins are grouped by metadata bank pair, and the bits of
+``mc_rd_data`` (M3) and ``mc_md_wdata`` (M5) alternate below each pair. The
+controller's own data path should keep that order. The table below is written
+by ``scripts/pin_table.py`` from the LEF (``make handoff-pins``).
+
+.. include:: handoff_pins.inc
+
+Clocks
+------
+
+clk_mc enters on the south edge, clk_mesh on the north edge and clk_fab and
+scan_clk on the west edge. Each clock passes a clock mux that selects scan_clk
+while ``test_mode`` is high.
+
+The specification's insertion window for clk_mc is 270 to 350 ps at every
+flop and macro clock pin, early and late with the 5% derates, and clk_mesh is
+at most 350 ps. The controller and the mesh stop must balance their own
+launch and capture clocks against the mean arrival at the block's port
+registers, because every port budget counts from that arrival.
+
+The timing model is nominal, because ``write_timing_model`` leaves out the
+derates of the constraints (a model written with them reset to 1.0 is the
+same file). A reader that applies the 5% early and late derates to the block,
+as to any cell, gets the flat design's clock tree paths and, within 17 ps, its
+clock-to-output delays. The setup and hold arcs carry no derate, and the one
+clock-to-output table also serves hold, so the model is optimistic there.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - Ports
+     - Clock
+     - Edge
+     - Budget
+   * - ``mesh_miss_valid``, ``mesh_miss_addr``
+     - clk_mesh
+     - north
+     - 410 ps input
+   * - ``mesh_miss_ready``
+     - clk_mesh
+     - north
+     - 410 ps output
+   * - ``mc_pf_*`` and ``mc_md_*`` outputs
+     - clk_mc
+     - south
+     - 500 ps output
+   * - ``mc_rd_*``, ``mc_pf_ready``, ``mc_md_ready``, ``mc_dq_level``
+     - clk_mc
+     - south
+     - 625 ps input
+   * - AHB-Lite
+     - clk_fab
+     - west
+     - 1,375 ps input and output
+   * - ``scan_in``, ``scan_out``
+     - scan_clk
+     - west
+     - 4 ns input and output, in shift
+
+Resets
+------
+
+The three resets are active low, asynchronous and independent, and may be
+asserted and released in any order. Each must stay low for its minimum
+length. :doc:`integration`, section Resets, derives the lengths, and
+:doc:`interface`, section Resets, says what each port does in reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Minimum low
+     - Clears
+   * - ``rst_mesh_n``
+     - 20 ns
+     - the clk_mesh logic and both sides of the ingress FIFO
+   * - ``rst_mc_n``
+     - 40 ns
+     - the clk_mc logic, both sides of the ingress FIFO and of the
+       configuration crossing, and starts the quiet period of 1,024 clk_mc
+       cycles in which read returns are dropped
+   * - ``rst_fab_n``
+     - 40 ns
+     - the registers and both sides of the configuration crossing
+
+After the resets, software follows the configuration sequence of
+:doc:`integration`: it waits for STATUS.cfg_loaded, clears the index table in
+DRAM, writes the bases, sizes and scheduling fields, and then sets the enables
+in CTRL. Every instance needs its own history region and index table.
+
+Scan
+----
+
+In shift ``test_mode`` and ``scan_en`` are high and all eight chains run on
+scan_clk at 100 MHz. In functional mode both are tied low. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold clk_mc flops, chain 6
+clk_mesh flops and chain 7 clk_fab flops, and no chain crosses a clock domain.
+The scan flops drive the chain from QN, so every bit is inverted once per
+flop. ``tpf_scan_chains.txt`` lists each chain with its clock, length and
+polarity, and then its flops in order from ``scan_in``, each with the polarity
+of its bit as seen at ``scan_in``. The file is traced from the routed
+database when the views are written, and the views fail when a chain forks,
+ends elsewhere, mixes clocks or leaves a scan flop out.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on six M9 straps each. It is fed
+from the processor's bump array on a 50 um pitch per rail. For the static IR
+analysis each bump is three source points, 6 um apart, under its 16 um pad on
+an M9 strap. VDD pads sit over the VDD straps at x = 36.36, 86.36 and
+136.36 um and VSS pads over the VSS straps at x = 33.16, 83.16 and 133.16 um,
+with the VSS rows 25 um above the VDD rows. The macros are assumed at 3 mW for
+each 256x128 or 2048x39 macro and 1.5 mW for each smaller one, at full rate,
+18 mW for the seven. Their Liberty views are typical only, so every power and
+drop figure is an estimate.
+
+Figures of the last run
+-----------------------
+
+The figures below come from run R3, from the whole sign-off run of it
+(tpf_record) and from ``make views`` and ``make check-views`` on its database.
+The shift constraints gained a hold cut at the scan flops' D pins after
+tpf_record, so the SDC check compares with a sign-off timing run of R3 on the
+present constraints. R3 is not signed off.
+
+.. list-table:: Clock insertion delay at the sinks, sign-off run tpf_record of R3
+   :header-rows: 1
+   :widths: 16 12 12 18 18 24
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean, port budget reference (ps)
+   * - clk_mc
+     - SS
+     - 12,570
+     - 299.7
+     - 391.7
+     - 322.1
+   * - clk_mc
+     - FF
+     - 12,570
+     - 206.3
+     - 277.9
+     - 226.1
+   * - clk_mesh
+     - SS
+     - 711
+     - 117.6
+     - 130.3
+     - 125.0
+   * - clk_mesh
+     - FF
+     - 711
+     - 72.1
+     - 81.3
+     - 77.3
+   * - clk_fab
+     - SS
+     - 737
+     - 140.0
+     - 179.5
+     - 151.5
+   * - clk_fab
+     - FF
+     - 737
+     - 85.1
+     - 108.8
+     - 95.7
+
+The sign-off run drives each clock port with a BUFx2 cell, and the figures
+above include it. From the clock pin, with the derates, the clk_mc sinks of
+R3 lie from 255.2 to 416.7 ps at SS (check-views), and 5,112 of 12,578 lie
+outside the window.
+
+.. list-table:: Scan chains, views of R3
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Polarity at ``scan_out``
+   * - 0 to 5
+     - clk_mc
+     - 2,095
+     - inverted
+   * - 6
+     - clk_mesh
+     - 711
+     - inverted
+   * - 7
+     - clk_fab
+     - 737
+     - inverted
+
+.. list-table:: Power and static drop at SS, sign-off run tpf_record of R3
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - One instance
+     - Twelve instances
+   * - workload power, all
+     - 49.6 mW
+     - 595 mW
+   * - of which macros, as the power analysis counts them
+     - 36.2 mW
+     - 435 mW
+   * - static drop on VDD (limit 2%)
+     - 3.67%, 23.2 mV
+     -
+   * - static drop on VSS (limit 2%)
+     - 4.22%, 26.6 mV
+     -
+
+Both drops peak at the replay buffer in the middle of the core. The drop of
+the processor's own grid and package adds to the block's.
+
+.. list-table:: View checks on R3
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Check
+     - Result
+     - Figures
+   * - LEF
+     - pass
+     - outline, 1,277 signal pins (44 north, 1,126 south, 107 west), 12 supply
+       straps and the obstructions of M1 to M7 agree with the GDS
+   * - Liberty
+     - fail
+     - With the 5% derates on the model, its clock tree paths agree with the
+       flat design within 0.1 ps and its output setup slacks within 17 ps
+       (SS) and 9 ps (FF). Input slacks on the model are larger than flat by
+       7 to 36 ps at SS and 6 to 23 ps at FF, and output hold slacks by 15 to
+       55 ps and 9 to 30 ps. The reset inputs differ by 64 to 122 ps, because
+       their bounds ignore clock latency.
+   * - SDC
+     - fail
+     - The functional views give the worst setup and hold slack of the
+       sign-off timing run of R3 exactly at SS and FF. The shift views differ
+       by 57 ps (SS) and 64 ps (FF) in setup and 1.6 and 8.6 ps in hold,
+       because the scan_clk reference register that the constraints pick
+       nearest the mean arrival is another one on the views' extraction.
+
+Known limitations
+-----------------
+
+The block is not signed off. The open items of the sign-off run stand in
+``signoff/pending``, and the weaknesses of the design in
+:doc:`design_review`, section Weaknesses found while building.
+
+.. list-table:: Open items of R3
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Effect on integration
+   * - setup and hold
+     - Setup misses by 89 ps at SS on 97 endpoints and functional hold by
+       18.7 ps at FF. Shift hold misses by 292 ps where the functional
+       crossings are timed as one scan_clk domain, and ``scan_out`` hold by
+       139 ps.
+   * - slew
+     - 230 pins exceed the 320 ps slew limit at SS, worst 545 ps on the scan
+       clock into the clk_mc mux.
+   * - clock pin slew
+     - Clock pin slew reaches 234 ps at TT (796 of 14,018 pins over 60 ps).
+   * - static drop
+     - 3.67% on VDD and 4.22% on VSS against 2%, so the processor's share of
+       the drop is already spent.
+   * - DRC
+     - 12 markers of M6.W.3 on the clock wires at double width.
+   * - insertion window
+     - 5,112 of 12,578 clk_mc sinks lie outside 270 to 350 ps at SS, so the
+       window that the controller balances against does not hold at every
+       sink.
+   * - skew schedule
+     - The schedule lists no offset and no planned macro latency, and four
+       macro clock pins lie outside the window.
+   * - timing model
+     - The Liberty model is optimistic at the ports against the flat timing,
+       so the top level must be signed off with the flat netlist, the SPEF and
+       the SDC views, and the model serves only for planning.
+   * - shift constraints
+     - The shift views count the scan port budgets from another register than
+       sign-off does, which moves the shift slacks by up to 64 ps against a
+       4 ns budget.
+
+.. list-table:: Weaknesses of the design
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Effect on integration
+   * - Two line registers limit coverage with interleaved streams.
+     - About 91% of the successors are prefetched with two streams.
+   * - Writes are spaced at least five cycles and reads four.
+     - At full rate index traffic is dropped first.
+   * - The eight-cycle delay before a crossing clears is not shown to be
+       needed.
+     - None. The reset lengths include it.
+   * - Catch-up assumes an allocation four cycles after its trigger.
+     - None at the ports.
+   * - Interleaved sequences can prefetch an address twice within 4 to 18
+       misses.
+     - The controller can receive a duplicate prefetch, which is open.
+   * - A packer push refused while a read of the same line waits at the
+       controller port may lose a line.
+     - Suspected, not reproduced. A controller that holds a read for twelve
+       or more misses may see a lost history line.
