@@ -864,17 +864,174 @@ on M3 and M5. The south edge carries 1,126 pins, the north 44 and the west 107.
 Power grid
 ----------
 
-The grid has M1 rails, M5 and M6 straps within the standard-cell rows and over
-the macros' M4 supply pins, and a mesh on M7, M8 and M9. M8 and M9 carry only
-the grid, and signals use M1 to M7. For static IR the block is fed from the
-processor's bump array on a 50 um pitch per rail. Each rail has 15 bumps in
-three columns over its own M9 straps, the two rails 25 um apart in y, and each
-bump is modelled as three source points under its 16 um pad on the strap. Macros draw 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for each
-smaller one at full rate, 18 mW in all. Standard-cell power comes from the
-activity of the workload run. Static drop is at most 2% of the supply per rail
-at SS, which is 12.6 mV at 0.63 V. This is the block's own share, measured from
-the bump sources, and the drop in the processor's grid above the bumps is not
-part of it.
+The block is fed from the processor's bump array. Each rail has 15 bumps on a
+50 um pitch in three columns and five rows, and the rows of the two rails are
+25 um apart in y. A bump's 16 um pad is centred on an M9 strap of its own rail
+and covers three straps of that rail. For static IR each bump is modelled as
+three source points 6 um apart along each of those straps, 135 points per rail.
+scripts/power_sources.py takes them from the grid database and writes them into
+the [power] table of signoff/tpf.toml.
+
+Macros draw 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for each smaller
+one at full rate, 18 mW in all. Standard-cell power comes from the activity of
+the workload run. Static drop is at most 2% of the supply per rail at SS, which
+is 12.6 mV at 0.63 V. This is the block's own share, measured from the bump
+sources, and the drop in the processor's grid above the bumps is not part of it.
+
+.. list-table:: Straps
+   :header-rows: 1
+   :widths: 12 34 14 16 24
+
+   * - Layer
+     - Region
+     - Width (um)
+     - Pitch per rail (um)
+     - Connects to
+   * - M1, M2
+     - row boundaries
+     - 0.018
+     - 0.54
+     - each other, M5 by stacked vias
+   * - M5
+     - standard-cell rows
+     - 0.12
+     - 5.4
+     - M2, M6
+   * - M5
+     - tag array, replay buffer
+     - 0.12
+     - 2.16
+     - M4 supply bars, M6
+   * - M5
+     - data banks, index cache
+     - 0.12
+     - 4.32
+     - M4 supply bars, M6
+   * - M6
+     - whole core
+     - 0.288
+     - 5.4
+     - M5, M7
+   * - M7
+     - whole core
+     - 0.544
+     - 5.4
+     - M6, M8
+   * - M8
+     - whole core
+     - 1.6
+     - 5.4
+     - M7, M9
+   * - M9
+     - whole core
+     - 1.44
+     - 5.0
+     - M8, bumps
+
+M5, M7 and M9 run vertically, and M6 and M8 horizontally. A macro's supply
+pins are M4 bars across its whole width, 0.768 um apart on each rail, so an M5
+strap lands on every bar at any pitch. The tag array and the replay buffer draw
+about twice a bank's current per area (8.5 uA/um² in the replay buffer, 3.4 in
+a bank), so their straps are twice as dense. Macro straps start 1.08 um inside
+the macro, because the tag array and the replay buffer stand 0.14 um apart and
+each one's 1 um grid halo would otherwise remove the other's outer straps. In
+the first grid only one VDD strap crossed the replay buffer, and its current
+rose through seven M5 to M6 vias, which alone took 10 mV.
+
+M8 and M9 carry only the grid. The deck allows at most 2 um of width on both,
+and straps of 1 um or more need 1 um of spacing, so both layers are filled with
+narrow straps that cover about 58% of the layer. The M9 pitch divides the bump
+pitch, so every pad covers the straps at its centre and 5 um to either side.
+M7 is shared with signals, and its straps take 27% of the M7 tracks. The grid
+takes 9% of the M5 tracks (12% over macros) and 15% of the M6 tracks. The M6 to
+M7 via arrays use a cut pitch of 0.34 by 0.08 um and the M8 to M9 arrays
+0.114 um, because the default arrays break the deck's cut spacing.
+
+The budget below splits the 12.6 mV by layer along the worst path from the
+bumps, to a standard cell and to the replay buffer, the macro with the highest
+current density. Each measured part is the sum of its segments' drops, from the
+solver's segment currents and the kit's resistances, on the R3 layout with this
+grid in place of its first one (grid trial t4, at R3's 49.6 mW). The solver ties
+a macro's supply bars together inside the macro, so its figure there is below
+the path's.
+
+.. list-table:: Drop budget and measured drop (mV)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Part
+     - Budget, cells
+     - Cells, VDD
+     - Cells, VSS
+     - Budget, macros
+     - Replay buffer, VDD
+     - Replay buffer, VSS
+   * - bumps and M9
+     - 1.0
+     - 0.06
+     - 0.03
+     - 1.0
+     - 0.43
+     - 0.00
+   * - M8
+     - 1.5
+     - 0.64
+     - 0.28
+     - 1.5
+     - 0.76
+     - 0.51
+   * - M7
+     - 1.0
+     - 0.11
+     - 0.66
+     - 1.5
+     - 0.00
+     - 1.07
+   * - M6 and M5 straps
+     - 1.0
+     - 0.30
+     - 0.18
+     - 2.5
+     - 0.65
+     - 2.08
+   * - vias
+     - 1.5
+     - 0.47
+     - 0.34
+     - 4.5
+     - 4.05
+     - 3.01
+   * - M1 and M2 rails
+     - 6.0
+     - 4.85
+     - 4.32
+     -
+     -
+     -
+   * - macro pins (M4)
+     -
+     -
+     -
+     - 1.5
+     - 1.07
+     - 0.63
+   * - path
+     - 12.5
+     - 6.41
+     - 5.81
+     - 12.5
+     - 6.96
+     - 7.30
+   * - solver
+     - 12.6
+     - 6.54
+     - 6.08
+     - 12.6
+     - 5.43
+     - 6.85
+
+The remaining crowding is one M6 to M7 via array at the replay buffer, which
+carries 1.3 mA on VDD and 1.6 mA on VSS.
 
 Clock tree
 ----------

@@ -47,95 +47,275 @@ macro_mw.fakeregfile_128x64 = 1.5
 # bump feed points under each 16 um pad on the M9 straps, written by
 # scripts/power_sources.py from build/tpf/pdn.odb
 sources.VDD = [
-  ["M9", 36.360, 7.000],
-  ["M9", 36.360, 13.000],
-  ["M9", 36.360, 19.000],
-  ["M9", 36.360, 57.000],
-  ["M9", 36.360, 63.000],
-  ["M9", 36.360, 69.000],
-  ["M9", 36.360, 107.000],
-  ["M9", 36.360, 113.000],
-  ["M9", 36.360, 119.000],
-  ["M9", 36.360, 157.000],
-  ["M9", 36.360, 163.000],
-  ["M9", 36.360, 169.000],
-  ["M9", 36.360, 207.000],
-  ["M9", 36.360, 213.000],
-  ["M9", 36.360, 219.000],
-  ["M9", 86.360, 7.000],
-  ["M9", 86.360, 13.000],
-  ["M9", 86.360, 19.000],
-  ["M9", 86.360, 57.000],
-  ["M9", 86.360, 63.000],
-  ["M9", 86.360, 69.000],
-  ["M9", 86.360, 107.000],
-  ["M9", 86.360, 113.000],
-  ["M9", 86.360, 119.000],
-  ["M9", 86.360, 157.000],
-  ["M9", 86.360, 163.000],
-  ["M9", 86.360, 169.000],
-  ["M9", 86.360, 207.000],
-  ["M9", 86.360, 213.000],
-  ["M9", 86.360, 219.000],
-  ["M9", 136.360, 7.000],
-  ["M9", 136.360, 13.000],
-  ["M9", 136.360, 19.000],
-  ["M9", 136.360, 57.000],
-  ["M9", 136.360, 63.000],
-  ["M9", 136.360, 69.000],
-  ["M9", 136.360, 107.000],
-  ["M9", 136.360, 113.000],
-  ["M9", 136.360, 119.000],
-  ["M9", 136.360, 157.000],
-  ["M9", 136.360, 163.000],
-  ["M9", 136.360, 169.000],
-  ["M9", 136.360, 207.000],
-  ["M9", 136.360, 213.000],
-  ["M9", 136.360, 219.000],
+  ["M9", 25.660, 7.000],
+  ["M9", 25.660, 13.000],
+  ["M9", 25.660, 19.000],
+  ["M9", 30.660, 7.000],
+  ["M9", 30.660, 13.000],
+  ["M9", 30.660, 19.000],
+  ["M9", 35.660, 7.000],
+  ["M9", 35.660, 13.000],
+  ["M9", 35.660, 19.000],
+  ["M9", 25.660, 57.000],
+  ["M9", 25.660, 63.000],
+  ["M9", 25.660, 69.000],
+  ["M9", 30.660, 57.000],
+  ["M9", 30.660, 63.000],
+  ["M9", 30.660, 69.000],
+  ["M9", 35.660, 57.000],
+  ["M9", 35.660, 63.000],
+  ["M9", 35.660, 69.000],
+  ["M9", 25.660, 107.000],
+  ["M9", 25.660, 113.000],
+  ["M9", 25.660, 119.000],
+  ["M9", 30.660, 107.000],
+  ["M9", 30.660, 113.000],
+  ["M9", 30.660, 119.000],
+  ["M9", 35.660, 107.000],
+  ["M9", 35.660, 113.000],
+  ["M9", 35.660, 119.000],
+  ["M9", 25.660, 157.000],
+  ["M9", 25.660, 163.000],
+  ["M9", 25.660, 169.000],
+  ["M9", 30.660, 157.000],
+  ["M9", 30.660, 163.000],
+  ["M9", 30.660, 169.000],
+  ["M9", 35.660, 157.000],
+  ["M9", 35.660, 163.000],
+  ["M9", 35.660, 169.000],
+  ["M9", 25.660, 207.000],
+  ["M9", 25.660, 213.000],
+  ["M9", 25.660, 219.000],
+  ["M9", 30.660, 207.000],
+  ["M9", 30.660, 213.000],
+  ["M9", 30.660, 219.000],
+  ["M9", 35.660, 207.000],
+  ["M9", 35.660, 213.000],
+  ["M9", 35.660, 219.000],
+  ["M9", 75.660, 7.000],
+  ["M9", 75.660, 13.000],
+  ["M9", 75.660, 19.000],
+  ["M9", 80.660, 7.000],
+  ["M9", 80.660, 13.000],
+  ["M9", 80.660, 19.000],
+  ["M9", 85.660, 7.000],
+  ["M9", 85.660, 13.000],
+  ["M9", 85.660, 19.000],
+  ["M9", 75.660, 57.000],
+  ["M9", 75.660, 63.000],
+  ["M9", 75.660, 69.000],
+  ["M9", 80.660, 57.000],
+  ["M9", 80.660, 63.000],
+  ["M9", 80.660, 69.000],
+  ["M9", 85.660, 57.000],
+  ["M9", 85.660, 63.000],
+  ["M9", 85.660, 69.000],
+  ["M9", 75.660, 107.000],
+  ["M9", 75.660, 113.000],
+  ["M9", 75.660, 119.000],
+  ["M9", 80.660, 107.000],
+  ["M9", 80.660, 113.000],
+  ["M9", 80.660, 119.000],
+  ["M9", 85.660, 107.000],
+  ["M9", 85.660, 113.000],
+  ["M9", 85.660, 119.000],
+  ["M9", 75.660, 157.000],
+  ["M9", 75.660, 163.000],
+  ["M9", 75.660, 169.000],
+  ["M9", 80.660, 157.000],
+  ["M9", 80.660, 163.000],
+  ["M9", 80.660, 169.000],
+  ["M9", 85.660, 157.000],
+  ["M9", 85.660, 163.000],
+  ["M9", 85.660, 169.000],
+  ["M9", 75.660, 207.000],
+  ["M9", 75.660, 213.000],
+  ["M9", 75.660, 219.000],
+  ["M9", 80.660, 207.000],
+  ["M9", 80.660, 213.000],
+  ["M9", 80.660, 219.000],
+  ["M9", 85.660, 207.000],
+  ["M9", 85.660, 213.000],
+  ["M9", 85.660, 219.000],
+  ["M9", 125.660, 7.000],
+  ["M9", 125.660, 13.000],
+  ["M9", 125.660, 19.000],
+  ["M9", 130.660, 7.000],
+  ["M9", 130.660, 13.000],
+  ["M9", 130.660, 19.000],
+  ["M9", 135.660, 7.000],
+  ["M9", 135.660, 13.000],
+  ["M9", 135.660, 19.000],
+  ["M9", 125.660, 57.000],
+  ["M9", 125.660, 63.000],
+  ["M9", 125.660, 69.000],
+  ["M9", 130.660, 57.000],
+  ["M9", 130.660, 63.000],
+  ["M9", 130.660, 69.000],
+  ["M9", 135.660, 57.000],
+  ["M9", 135.660, 63.000],
+  ["M9", 135.660, 69.000],
+  ["M9", 125.660, 107.000],
+  ["M9", 125.660, 113.000],
+  ["M9", 125.660, 119.000],
+  ["M9", 130.660, 107.000],
+  ["M9", 130.660, 113.000],
+  ["M9", 130.660, 119.000],
+  ["M9", 135.660, 107.000],
+  ["M9", 135.660, 113.000],
+  ["M9", 135.660, 119.000],
+  ["M9", 125.660, 157.000],
+  ["M9", 125.660, 163.000],
+  ["M9", 125.660, 169.000],
+  ["M9", 130.660, 157.000],
+  ["M9", 130.660, 163.000],
+  ["M9", 130.660, 169.000],
+  ["M9", 135.660, 157.000],
+  ["M9", 135.660, 163.000],
+  ["M9", 135.660, 169.000],
+  ["M9", 125.660, 207.000],
+  ["M9", 125.660, 213.000],
+  ["M9", 125.660, 219.000],
+  ["M9", 130.660, 207.000],
+  ["M9", 130.660, 213.000],
+  ["M9", 130.660, 219.000],
+  ["M9", 135.660, 207.000],
+  ["M9", 135.660, 213.000],
+  ["M9", 135.660, 219.000],
 ]
 sources.VSS = [
+  ["M9", 23.160, 32.000],
+  ["M9", 23.160, 38.000],
+  ["M9", 23.160, 44.000],
+  ["M9", 28.160, 32.000],
+  ["M9", 28.160, 38.000],
+  ["M9", 28.160, 44.000],
   ["M9", 33.160, 32.000],
   ["M9", 33.160, 38.000],
   ["M9", 33.160, 44.000],
+  ["M9", 23.160, 82.000],
+  ["M9", 23.160, 88.000],
+  ["M9", 23.160, 94.000],
+  ["M9", 28.160, 82.000],
+  ["M9", 28.160, 88.000],
+  ["M9", 28.160, 94.000],
   ["M9", 33.160, 82.000],
   ["M9", 33.160, 88.000],
   ["M9", 33.160, 94.000],
+  ["M9", 23.160, 132.000],
+  ["M9", 23.160, 138.000],
+  ["M9", 23.160, 144.000],
+  ["M9", 28.160, 132.000],
+  ["M9", 28.160, 138.000],
+  ["M9", 28.160, 144.000],
   ["M9", 33.160, 132.000],
   ["M9", 33.160, 138.000],
   ["M9", 33.160, 144.000],
+  ["M9", 23.160, 182.000],
+  ["M9", 23.160, 188.000],
+  ["M9", 23.160, 194.000],
+  ["M9", 28.160, 182.000],
+  ["M9", 28.160, 188.000],
+  ["M9", 28.160, 194.000],
   ["M9", 33.160, 182.000],
   ["M9", 33.160, 188.000],
   ["M9", 33.160, 194.000],
+  ["M9", 23.160, 232.000],
+  ["M9", 23.160, 238.000],
+  ["M9", 23.160, 244.000],
+  ["M9", 28.160, 232.000],
+  ["M9", 28.160, 238.000],
+  ["M9", 28.160, 244.000],
   ["M9", 33.160, 232.000],
   ["M9", 33.160, 238.000],
   ["M9", 33.160, 244.000],
+  ["M9", 73.160, 32.000],
+  ["M9", 73.160, 38.000],
+  ["M9", 73.160, 44.000],
+  ["M9", 78.160, 32.000],
+  ["M9", 78.160, 38.000],
+  ["M9", 78.160, 44.000],
   ["M9", 83.160, 32.000],
   ["M9", 83.160, 38.000],
   ["M9", 83.160, 44.000],
+  ["M9", 73.160, 82.000],
+  ["M9", 73.160, 88.000],
+  ["M9", 73.160, 94.000],
+  ["M9", 78.160, 82.000],
+  ["M9", 78.160, 88.000],
+  ["M9", 78.160, 94.000],
   ["M9", 83.160, 82.000],
   ["M9", 83.160, 88.000],
   ["M9", 83.160, 94.000],
+  ["M9", 73.160, 132.000],
+  ["M9", 73.160, 138.000],
+  ["M9", 73.160, 144.000],
+  ["M9", 78.160, 132.000],
+  ["M9", 78.160, 138.000],
+  ["M9", 78.160, 144.000],
   ["M9", 83.160, 132.000],
   ["M9", 83.160, 138.000],
   ["M9", 83.160, 144.000],
+  ["M9", 73.160, 182.000],
+  ["M9", 73.160, 188.000],
+  ["M9", 73.160, 194.000],
+  ["M9", 78.160, 182.000],
+  ["M9", 78.160, 188.000],
+  ["M9", 78.160, 194.000],
   ["M9", 83.160, 182.000],
   ["M9", 83.160, 188.000],
   ["M9", 83.160, 194.000],
+  ["M9", 73.160, 232.000],
+  ["M9", 73.160, 238.000],
+  ["M9", 73.160, 244.000],
+  ["M9", 78.160, 232.000],
+  ["M9", 78.160, 238.000],
+  ["M9", 78.160, 244.000],
   ["M9", 83.160, 232.000],
   ["M9", 83.160, 238.000],
   ["M9", 83.160, 244.000],
+  ["M9", 123.160, 32.000],
+  ["M9", 123.160, 38.000],
+  ["M9", 123.160, 44.000],
+  ["M9", 128.160, 32.000],
+  ["M9", 128.160, 38.000],
+  ["M9", 128.160, 44.000],
   ["M9", 133.160, 32.000],
   ["M9", 133.160, 38.000],
   ["M9", 133.160, 44.000],
+  ["M9", 123.160, 82.000],
+  ["M9", 123.160, 88.000],
+  ["M9", 123.160, 94.000],
+  ["M9", 128.160, 82.000],
+  ["M9", 128.160, 88.000],
+  ["M9", 128.160, 94.000],
   ["M9", 133.160, 82.000],
   ["M9", 133.160, 88.000],
   ["M9", 133.160, 94.000],
+  ["M9", 123.160, 132.000],
+  ["M9", 123.160, 138.000],
+  ["M9", 123.160, 144.000],
+  ["M9", 128.160, 132.000],
+  ["M9", 128.160, 138.000],
+  ["M9", 128.160, 144.000],
   ["M9", 133.160, 132.000],
   ["M9", 133.160, 138.000],
   ["M9", 133.160, 144.000],
+  ["M9", 123.160, 182.000],
+  ["M9", 123.160, 188.000],
+  ["M9", 123.160, 194.000],
+  ["M9", 128.160, 182.000],
+  ["M9", 128.160, 188.000],
+  ["M9", 128.160, 194.000],
   ["M9", 133.160, 182.000],
   ["M9", 133.160, 188.000],
   ["M9", 133.160, 194.000],
+  ["M9", 123.160, 232.000],
+  ["M9", 123.160, 238.000],
+  ["M9", 123.160, 244.000],
+  ["M9", 128.160, 232.000],
+  ["M9", 128.160, 238.000],
+  ["M9", 128.160, 244.000],
   ["M9", 133.160, 232.000],
   ["M9", 133.160, 238.000],
   ["M9", 133.160, 244.000],
