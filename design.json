@@ -90,6 +90,7 @@
       "+test=yield",
       "+test=wrap",
       "+test=streams",
+      "+test=interleaved",
       "+test=registers",
       "+test=resets",
       "+test=slots",

@@ -156,8 +156,8 @@ Weaknesses found while building
 -------------------------------
 
 These limits of the design as built are accepted and stated in the
-specification, except the last, which breaks a rule of the specification and
-is open.
+specification. Rows that led to an RTL change give the failing run, and the
+last rows give the mutants that the bench leaves alive and why.
 
 .. list-table:: Weaknesses
    :header-rows: 1
@@ -188,21 +188,92 @@ is open.
        with it.
      - ``+test=replay``
    * - Six sequences replayed interleaved, at one miss every one to three
-       cycles and with every miss sampled, prefetch some addresses twice within
-       4 to 18 misses. A stream that waits at a line end is overtaken, and a
-       trigger on the next line starts a second stream outside the first one's
-       range. A chained line that arrives late is compared with the misses of
-       the last four cycles only, so its stream is never confirmed, is freed,
-       and a later trigger issues its entries again.
-     - Open. The rule that no address is prefetched twice within one pass
-       stands. A trial fix that let an allocation replace an overtaken stream
-       broke ``+test=streams`` and was withdrawn.
-     - a directed case outside the bench; no bench run covers it yet
-   * - The packer's push is refused while a read of the same line is at the
-       controller port. A read held there for twelve or more misses might
-       then lose a line in a way that doc/interface.rst does not allow. This
-       was found by reading the code while killing mutants 96 and 97, and it
-       has not been simulated.
-     - Open. It is a suspected mismatch between the plan and the interface,
-       not a reproduced failure.
-     - no test yet
+       cycles and with every miss sampled, prefetch some addresses twice. A
+       stream that waits at a line end is overtaken, a trigger on the next line
+       starts a second stream there, and the waiting stream then loads the same
+       line. Before the fixes in this and the next two rows,
+       ``+test=interleaved`` issued 24 addresses twice: 8 at a gap of one cycle
+       within 41 to 44 misses, 2 at two cycles within 23 to 24 and 14 at three
+       cycles within 2 to 3.
+     - Fixed. A chained line ends its stream's chain, and is not loaded, when
+       another live stream's expected or issue position is on that line.
+     - ``+test=interleaved``
+   * - A chained line that arrives late is compared with the misses of the last
+       four cycles only, so its stream issues entries that have passed, is
+       never confirmed and is freed after two idle windows. A later trigger in
+       its old range then issues those entries again (``+test=interleaved
+       +seed=11``, gap 3, three addresses within 8 to 9 misses, with the fix
+       above).
+     - Fixed. A chained line and an allocation refused because it lies in a
+       stream's range both count as activity of that stream, so it stays live
+       while misses pass through its range and its entries are not issued
+       again. Such a stream holds its slot for up to two windows more, and it
+       still issues nothing new.
+     - ``+test=interleaved``
+   * - A chained line is claimed by its stream only when its first entry is
+       issued, and an allocation and a chained line of the same line can
+       commit in one cycle. Either way two streams issue one line
+       (``+test=interleaved +seed=62``, gap 3, three addresses within 6 to 8
+       misses, with both fixes above).
+     - Fixed. An allocation on a line that a chained line register holds does
+       not start, and a chained line ends its chain when the other register
+       holds its line for another stream or the allocation committed in that
+       cycle starts on it. With all three fixes seeds 1 to 72 of
+       ``+test=interleaved`` pass, each pass prefetching at least 96 of its 264
+       checked positions. ``+test=streams`` passes at the bench's seed but
+       fails at most others, before the fixes (44 of seeds 13 to 72) and after
+       them (36). Addresses issued twice occur in 1 of those seeds instead of
+       23, and a sequence beyond the eighth that no stream follows in 28
+       instead of 19.
+     - ``+test=interleaved``, ``+test=streams``
+   * - A read of history line n of the last pass, presented before the packer
+       completes line n of the new pass, refuses that line's push for as long
+       as ``mc_md_ready`` stays low, because the write would otherwise wait in
+       the block while its read is presented. When the next line fills, it is
+       lost.
+     - Accepted. The read cannot be withdrawn, so the loss is the outcome
+       that keeps the metadata port rules, and :doc:`interface`, section
+       Recording and replay, lists it among the causes of a lost line. In
+       ``+test=yield`` a read held at the port for 40 misses loses exactly one
+       line, and the line after it has break set. A read whose return is
+       withheld for 900 cycles while its line is completed loses no line,
+       since the push only marks the outstanding read "no fill".
+     - ``+test=yield``
+   * - Mutant 2 survives: bit 21 of the AHB copy of counter 14
+       (returns_dropped) stuck at 0.
+     - No check can reach it. The bit first rises after 2^21 dropped returns,
+       about 2.1 million, far beyond the bench's time budget.
+     - none
+   * - Mutant 3 survives: the reset value of the scheduler's spacing counter
+       with bit 1 inverted.
+     - It changes no output. The counter counts up to 3 and holds there, so
+       its reset value is gone three cycles after a reset, while no command is
+       presented for 2,048 cycles after it. The proof needs more than the
+       check's minute.
+     - none
+   * - Mutant 14 survives: the clear term of ``halt`` in the clk_mc side of the
+       ingress FIFO stuck at 0.
+     - No check within the specification can reach it. While ``clear`` is
+       high both clk_mc pointers are held at zero, so nothing is popped with
+       or without ``halt``. The two differ only if ``clear`` rises after the
+       synchronized reset has already ended, which needs a reset shorter than
+       eight clk_mc cycles at the synchronizer, well below the specification's
+       minimum lengths of ``rst_mesh_n`` and ``rst_mc_n``.
+     - none
+   * - Mutant 15 survives: the clk_mc reset of ``row_shift_copy`` lost.
+     - It changes no output, because every metadata command waits for
+       cfg_loaded, which the reset clears and the next configuration transfer
+       sets with ``row_shift`` reloaded. The proof finished in an earlier run
+       and found it equivalent, and under load it did not finish within its
+       minute.
+     - none
+   * - Mutant 107 survives: ``allocation_accept`` stuck at 1 in the victim term
+       of ``chain_commit``, so a chained line is refused whenever its stream is
+       the one an allocation would take.
+     - Open. An arriving stream is taken only when all eight streams are live
+       and it is the least recently used. Its line is then asked for again and
+       arrives later, which costs entries at a line end that the tests allow
+       to be skipped. A check needs all eight streams live and a line register
+       free when the chained line of the least recently used one arrives, and
+       the bench has none yet.
+     - none

@@ -560,9 +560,10 @@ startup sweep is done. Lines are allocated and written as in :doc:`plan`,
 section History line. Every full line is written once, with exactly the twelve
 misses in the order taken and the header described there, unless it is lost. A
 line is lost only when the open line fills while the previous full line still
-waits, which happens only when the write queue holds sixteen lines or that
-line's cache slot holds a dirty line. The open line is never written, and
-clearing record_enable leaves it open.
+waits, which happens only when the write queue holds sixteen lines, that line's
+cache slot holds a dirty line, or a read of the same line number, presented
+before the line was full, still waits for ``mc_md_ready``. The open line is
+never written, and clearing record_enable leaves it open.
 
 The recorded miss whose count among recorded misses since the last reset is a
 multiple of 2^k is sampled and recorded in the index with its own history

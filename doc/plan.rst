@@ -274,7 +274,8 @@ of clk_mc the packer starts at line 0 with generation 0.
 
 The packer holds the open line and one full line. The full line is offered to
 the metadata cache only while the scheduler's write queue has room, and it waits
-while its cache slot holds a dirty line. If the open line fills while the full
+while its cache slot holds a dirty line or while a read of its line is chosen
+or presented at the controller port. If the open line fills while the full
 line still waits, the open line is discarded and counted in lines_lost, its
 number is used again for the next line, and that line's header has break set.
 
@@ -365,6 +366,8 @@ allocation read, and goes through these steps.
    a return skips this step.
 #. If the first position to issue lies between a live stream's expected
    position and its issue position, inclusive and with wrap, no stream starts.
+   An allocation on a line that a line register holds as a chained line of a
+   live stream starts no stream either.
 #. A line register must be free when the allocation is decided, or the
    allocation is dropped and counted in allocations_dropped. The register is
    reserved until the commit, and chained lines arriving in between use the
@@ -404,10 +407,14 @@ these holds.
 * The next line's header has a count below 12 or break set.
 * The stream has taken ``chain_depth`` links (0 counts as 1) since it was
   allocated or last confirmed.
+* Another live stream's expected or issue position is on the next line, the
+  other line register holds that line for another stream, or an allocation
+  committed in the cycle it arrives starts on it. The line is then not loaded.
 
 A stream is freed when its chain has ended and its last issued address has been
-confirmed, or when it has been neither confirmed nor allocated during two
-successive 64-cycle windows, which is 64 to 128 idle cycles. Clearing
+confirmed, or when during two successive 64-cycle windows it has been neither
+confirmed, allocated, loaded with a chained line, nor found in the range of a
+refused allocation, which is 64 to 128 idle cycles. Clearing
 replay_enable frees every stream.
 
 The prefetch port has two waiting slots ahead of the output register.

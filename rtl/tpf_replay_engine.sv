@@ -75,6 +75,7 @@ module tpf_replay_engine
   logic [STREAMS-1:0] stream_pending;
   logic [STREAMS-1:0] stream_duplicate;
   logic [STREAMS-1:0] stream_duplicate_next;
+  logic [STREAMS-1:0] stream_covered;
   logic [STREAMS-1:0] stream_near;
   logic [STREAMS-1:0] stream_owns;
   logic [STREAMS-1:0] stream_live;
@@ -178,6 +179,7 @@ module tpf_replay_engine
   logic [1:0]  line_drop;
   logic [1:0]  line_skip;
   logic [1:0]  line_entry_match;
+  logic [1:0]  line_chained;
   logic        line_open;
 
   // a line is loaded on arrival into a register that stays held until its commit
@@ -352,7 +354,20 @@ module tpf_replay_engine
   assign start_valid = !late_seen | candidate_second_valid;
   assign start_addr = late_seen ? candidate_second_addr : candidate_first_addr;
   assign start_offset = candidate_first_offset + {3'd0, late_seen};
-  assign duplicate = late_seen ? (|stream_duplicate_next) : (|stream_duplicate);
+
+  // A chained line claims its whole line from its commit, before the first
+  // entry moves its stream's issue position there.
+  logic [1:0] line_claim;
+  logic       claimed;
+
+  for (genvar r = 0; r < 2; r++) begin : g_claim
+    assign line_claim[r] = line_busy[r] & line_chained[r] & !line_drop[r] & (line_index[r] == candidate_line);
+  end
+
+  assign claimed = |line_claim;
+  assign duplicate = claimed | (late_seen ? (|stream_duplicate_next) : (|stream_duplicate));
+  assign stream_covered = (late_seen ? stream_duplicate_next : stream_duplicate)
+                        & {STREAMS{candidate_allocate & start_valid}};
   assign register_free = |candidate_target;
 
   assign allocation_want = candidate_allocate & replay_on & start_valid & !duplicate;
@@ -461,9 +476,33 @@ module tpf_replay_engine
     end
   end
 
-  assign chain_commit = chain_arrival & replay_on & header_ok & (|line_target) & !arrival_release
+  // A chained line that another live stream has reached ends the chain, because
+  // that stream was allocated on it while this one waited at its line end.
+  logic [STREAMS-1:0] stream_arriving;
+  logic               chain_covered;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_arriving[s] = (arrival_stream == 4'(s));
+    end
+  end
+
+  // the same holds for a line that another stream holds in a register, or
+  // that the allocation committed in this cycle starts on
+  logic [1:0] line_held_other;
+
+  for (genvar r = 0; r < 2; r++) begin : g_held_other
+    assign line_held_other[r] = line_busy[r] & !line_drop[r] & (line_owner[r] != arrival_stream)
+                              & (line_index[r] == load_line);
+  end
+
+  assign chain_covered = (|(stream_near & ~stream_arriving))
+                       | (|line_held_other)
+                       | (allocation_accept & (candidate_line == load_line));
+
+  assign chain_commit = chain_arrival & replay_on & header_ok & !chain_covered & (|line_target) & !arrival_release
                       & !(allocation_accept & arrival_victim);
-  assign chain_stop = chain_arrival & !header_ok;
+  assign chain_stop = chain_arrival & (!header_ok | chain_covered);
 
   // chain request
   logic [STREAMS-1:0] stream_wants;
@@ -683,7 +722,8 @@ module tpf_replay_engine
       .entry          (line_entry[r]),
       .first          (line_first[r]),
       .low            (line_low[r]),
-      .last           (line_last[r])
+      .last           (line_last[r]),
+      .chained        (line_chained[r])
     );
   end
 
@@ -850,6 +890,7 @@ module tpf_replay_engine
       .candidate_next_offset (candidate_first_offset + 4'd1),
       .duplicate            (stream_duplicate[s]),
       .duplicate_next       (stream_duplicate_next[s]),
+      .covered              (stream_covered[s]),
       .arrival_line         (load_line),
       .arrival_near         (stream_near[s]),
       .owns_register        (stream_owns[s]),

@@ -29,12 +29,12 @@ module tpf_replay_line (
   output logic [39:0]  entry,
   output logic         first,
   output logic         low,
-  output logic         last
+  output logic         last,
+  output logic         chained
 );
 
   logic [39:0] entries [12];
   logic [3:0]  line_end;
-  logic        chained;
 
   // line data, loaded whenever a line arrives and this register is the free one
   logic gclk_data;

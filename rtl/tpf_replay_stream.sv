@@ -56,6 +56,7 @@ module tpf_replay_stream #(
   input  logic [3:0]  candidate_next_offset,
   output logic        duplicate,
   output logic        duplicate_next,
+  input  logic        covered,
   input  logic [21:0] arrival_line,
   output logic        arrival_near,
 
@@ -313,6 +314,13 @@ module tpf_replay_stream #(
 
   assign chain_need = live & !pending & !ended & (depth != 4'd0);
 
+  // A stream that fell behind at a line end is never confirmed, but it stays
+  // live while misses lie in its range, so that no new stream issues its
+  // entries again.
+  logic touched;
+
+  assign touched = allocate | confirm | skip | chain_load | covered;
+
   // control state
   logic [3:0] depth_base;
 
@@ -381,9 +389,9 @@ module tpf_replay_stream #(
       end
 
       if (tick) begin
-        recent_before <= recent_now | allocate | confirm | skip;
-        recent_now <= allocate | confirm | skip;
-      end else if (allocate | confirm | skip) begin
+        recent_before <= recent_now | touched;
+        recent_now <= touched;
+      end else if (touched) begin
         recent_now <= 1'b1;
       end
     end

@@ -1222,6 +1222,9 @@ module tpf_tb
     wait_md_idle();
 
     // the decoy trigger alone, with every stream and line register free
+    // Its count is 6 as well, so the return register holds a short line while
+    // the next replay issues whole lines from the cache.
+    u_controller.dram[decoy_line_addr][483:480] = 4'd6;
     u_mesh.enable = 1;
     send(decoy[0]);
     wait_mc(400);
@@ -1405,20 +1408,126 @@ module tpf_tb
     u_model.recording = 1;
   endtask
 
+  // The region ends 8 lines past 256, so history lines 0 to 7 share their cache
+  // slots with lines 256 to 263 and are read from dram after the wrap.
+  localparam int HELD_REGION = 264;
+
+  function automatic bit history_read_presented(int line);
+    return mc_md_valid && !mc_md_write && mc_md_addr == setup.hist_base + 40'(line);
+  endfunction
+
+  // a trigger into a history line of the last pass, then the misses that complete it
+  task automatic held_read_case(string what, logic [39:0] trigger, int line, int misses, int group, int expected_lost);
+    logic [39:0] after [$];
+    logic [31:0] lost_before;
+    logic [31:0] lost;
+    int waited;
+    after = make_group(group, misses, 0);
+    read_counter(COUNT_LINES_LOST, lost_before);
+    u_mesh.enable = 1;
+    send(trigger);
+    waited = 0;
+    while (!history_read_presented(line) && waited < 200) begin
+      wait_mc(1);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("%s: no read of history line %0d after its trigger", what, line));
+    end
+    foreach (after[position]) begin
+      send(after[position]);
+    end
+    drain();
+    wait_mc(20);
+    read_counter(COUNT_LINES_LOST, lost);
+    $display("bench: %s: %0d lines lost, read of line %0d %s", what, lost - lost_before, line,
+             history_read_presented(line) ? "still presented" : "transferred");
+    if (lost - lost_before != 32'(expected_lost)) begin
+      fail($sformatf("%s: %0d lines lost, expected %0d", what, lost - lost_before, expected_lost));
+    end
+  endtask
+
+  // reads of lines that the packer reaches while the read waits at the port or in dram
+  task automatic held_read_phase();
+    logic [39:0] first [$];
+    logic [39:0] second [$];
+    logic [39:0] filler [$];
+
+    // lines 1 and 2 and lines 5 and 6 of the first pass hold the two triggers and their successors
+    set_ctrl(CTRL_RECORD | (32'd0 << 4));
+    first = make_group(70, 24);
+    second = make_group(71, 24);
+    filler = make_group(72, HELD_REGION * ENTRIES_PER_LINE - 48, 0);
+
+    // slowly enough that every sample reaches the index
+    u_mesh.idle_percent = 75;
+    u_mesh.enable = 1;
+    for (int position = 0; position < 12; position++) begin
+      send(filler[position]);
+    end
+    foreach (first[position]) begin
+      send(first[position]);
+    end
+    for (int position = 12; position < 36; position++) begin
+      send(filler[position]);
+    end
+    foreach (second[position]) begin
+      send(second[position]);
+    end
+    drain();
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    for (int position = 36; position < filler.size(); position++) begin
+      send(filler[position]);
+    end
+    drain();
+    wait_md_idle();
+    set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4));
+
+    // Line 1 of the second pass waits while the read of its old copy is held,
+    // so the next line to fill is lost and the one after it has break set.
+    u_controller.md_ready_percent = 0;
+    wait_mc(4);
+    held_read_case("read held at the port", first[2], 1, 40, 73, 1);
+    if (!history_read_presented(1)) begin
+      fail("the read of history line 1 was not held at the port");
+    end
+    u_controller.md_ready_percent = 100;
+    wait_md_idle();
+
+    // return withheld for 900 cycles while the packer completes lines 3 to 5
+    u_controller.latency_min = 900;
+    u_controller.latency_max = 900;
+    held_read_case("return withheld", second[2], 5, 32, 74, 0);
+    if (u_controller.reads_outstanding() == 0) begin
+      fail("the read of history line 5 returned before its line was completed");
+    end
+    wait_mc(1000);
+    wait_md_idle();
+    if (u_model.broken_lines != 1) begin
+      fail($sformatf("%0d lines with break after one line lost, expected 1", u_model.broken_lines));
+    end
+  endtask
+
   // metadata commands held back by the controller's queue level
   task automatic test_yield();
     setup_t value;
+    logic [31:0] lost_before;
     logic [31:0] lost;
     logic [31:0] yield_cycles;
-    watchdog_us = 60.0;
+    watchdog_us = 80.0;
     value = default_setup();
     value.ctrl = CTRL_RECORD | CTRL_REPLAY | CTRL_INDEX | (32'd5 << 4);
     value.dq_threshold = 30;
+    value.hist_size = HELD_REGION;
+    u_controller.dq_level = 6'd10;
+    power_on(value);
+    held_read_phase();
+    read_counter(COUNT_LINES_LOST, lost_before);
     u_controller.latency_min = 30;
     u_controller.latency_max = 90;
-    u_controller.dq_level = 6'd10;
+    set_ctrl(value.ctrl);
     feed_sequence = make_group(10, 600);
-    power_on(value);
     u_mesh.enable = 1;
     start_feeding();
     wait_mc(1500);
@@ -1429,8 +1538,8 @@ module tpf_tb
     u_controller.dq_level = 6'd10;
     wait_mc(200);
     read_counter(COUNT_LINES_LOST, lost);
-    if (lost != 0) begin
-      fail($sformatf("lines_lost %0d after a yield of 100 cycles", lost));
+    if (lost != lost_before) begin
+      fail($sformatf("lines_lost %0d after a yield of 100 cycles", lost - lost_before));
     end
     read_counter(COUNT_YIELD_CYCLES, yield_cycles);
     if (yield_cycles == 0) begin
@@ -1445,8 +1554,8 @@ module tpf_tb
     u_controller.dq_level = 6'd10;
     wait_mc(300);
     read_counter(COUNT_LINES_LOST, lost);
-    if (lost != 0) begin
-      fail($sformatf("lines_lost %0d with the level near the threshold", lost));
+    if (lost != lost_before) begin
+      fail($sformatf("lines_lost %0d with the level near the threshold", lost - lost_before));
     end
 
     // a long yield, in which lines may be lost
@@ -1455,8 +1564,9 @@ module tpf_tb
     u_controller.dq_level = 6'd10;
     wait_mc(1500);
     read_counter(COUNT_LINES_LOST, lost);
-    $display("bench: %0d lines lost in a yield of 500 cycles, %0d lines with break", lost, u_model.broken_lines);
-    if (lost > 0 && u_model.broken_lines == 0) begin
+    lost = lost - lost_before;
+    $display("bench: %0d lines lost in a yield of 500 cycles, %0d lines with break", lost, u_model.broken_lines - 1);
+    if (lost > 0 && u_model.broken_lines == 1) begin
       fail("lines were lost but no line has break set");
     end
     stop_feeding();
@@ -2179,6 +2289,85 @@ module tpf_tb
     drain();
   endtask
 
+  // six sequences interleaved at one miss every one to three cycles, every miss sampled
+  localparam int INTERLEAVED = 6;
+
+  // a gap of 0 draws each gap from 1 to 3 cycles
+  task automatic interleaved_pass(logic [39:0] groups [INTERLEAVED] [$], int gap);
+    for (int position = 0; position < 48; position++) begin
+      for (int group = 0; group < INTERLEAVED; group++) begin
+        send(groups[group][position]);
+        wait_mc(gap > 0 ? gap : 1 + $urandom_range(2));
+      end
+    end
+  endtask
+
+  task automatic test_interleaved();
+    setup_t value;
+    logic [39:0] groups [INTERLEAVED] [$];
+    int earlier [INTERLEAVED] [48];
+    int covered;
+    int counted;
+    watchdog_us = 60.0;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4);
+    for (int group = 0; group < INTERLEAVED; group++) begin
+      groups[group] = make_group(14 + group, 48);
+    end
+    power_on(value);
+
+    // learn the sequences one after the other
+    u_mesh.idle_percent = 75;
+    u_mesh.enable = 1;
+    for (int group = 0; group < INTERLEAVED; group++) begin
+      foreach (groups[group][position]) begin
+        send(groups[group][position]);
+      end
+    end
+    wait_mc(1300);
+    drain();
+    wait_md_idle();
+
+    // two rounds of one pass per gap, the last with a random gap of one to three cycles
+    set_ctrl(CTRL_REPLAY);
+    u_model.recording = 0;
+    u_model.repeat_window = INTERLEAVED * 48 / 2;
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    for (int pass = 0; pass < 8; pass++) begin
+      int gap;
+      string pace;
+      gap = (pass % 4 == 3) ? 0 : pass % 4 + 1;
+      pace = (gap == 0) ? "1 to 3" : $sformatf("%0d", gap);
+      for (int group = 0; group < INTERLEAVED; group++) begin
+        for (int position = 0; position < 48; position++) begin
+          earlier[group][position] = u_model.prefetched(groups[group][position]);
+        end
+      end
+      interleaved_pass(groups, gap);
+      wait_mc(100);
+      covered = 0;
+      counted = 0;
+      for (int group = 0; group < INTERLEAVED; group++) begin
+        for (int position = 4; position < 48; position++) begin
+          counted++;
+          covered += (u_model.prefetched(groups[group][position]) > earlier[group][position]);
+        end
+      end
+      $display("bench: gap %s, %0d of %0d positions prefetched with %0d interleaved streams", pace, covered, counted, INTERLEAVED);
+      if (covered * 4 < counted) begin
+        fail($sformatf("gap %s: only %0d of %0d positions prefetched with %0d streams", pace, covered, counted, INTERLEAVED));
+      end
+
+      // every stream is freed before the next pass
+      wait_mc(200);
+      u_model.forget_prefetches();
+    end
+    drain();
+    final_history_check();
+    check_counters();
+  endtask
+
   // each reset alone and together, in traffic and across crossings
   task automatic test_resets();
     setup_t value;
@@ -2408,6 +2597,7 @@ module tpf_tb
       "yield": test_yield();
       "wrap": test_wrap();
       "streams": test_streams();
+      "interleaved": test_interleaved();
       "slots": test_slots_alone();
       "chains": test_chains();
       "registers": test_registers();
