@@ -799,11 +799,14 @@ the mesh input 909 - 410 - 25 = 474 ps and AHB-Lite 2,500 - 1,375 - 60 = 1,065 p
 RTL freeze
 ----------
 
-The RTL is frozen as of commit dc891be. Coverage of the testbench is 98.8% of
-lines and 97.7% of branches (limits 90%, signoff run cov0), and it is checked
-on every landing. The outline below is fixed with the RTL. A later RTL change
-needs a reason from a report, a review or a failing test, and is listed with that
-reason in the weaknesses table of doc/design_review.rst.
+The RTL was first frozen as of commit dc891be, with the outline below. Three
+changes to the replay streams followed, each with its failing run in the
+weaknesses table of doc/design_review.rst, and the RTL is frozen again as of
+commit a712f04. Coverage of the testbench is then 99.2% of lines and 98.1% of
+branches (limits 90%, bench run final3), and it is checked on every landing.
+The outline stays as frozen at dc891be. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed with that reason in the
+weaknesses table.
 
 Floorplan
 ---------
