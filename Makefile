@@ -30,14 +30,17 @@ picture: build/tpf/placed.odb
 
 # whole sign-off run, from a clean checkout to gds and the views
 # Both run to the end, and the target fails if either does.
+# SIGNOFF_FLAGS takes --release and --record for a release run
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run $(TOML) -j 4 --out build/signoff/tpf || status=1; \
+	signoff run $(TOML) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/tpf || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # the project's own checks of what signoff does not measure
-own-checks: final-floorplan-check check-clocks scan-shift x-check skew-schedule
+own-checks: final-floorplan-check check-clocks scan-shift x-check skew-schedule check-views
 
 final-floorplan-check: build/tpf/final.odb
 	openroad -python -no_splash scripts/check_floorplan.py build/tpf/final.odb

@@ -12,6 +12,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# scan flop data inputs
+# Every scan flop takes SE from scan_en, which is 1 in shift, and an SDFH
+# with SE at 1 loads SI alone (its Liberty next state is !SI on QN, whatever
+# D holds). Nothing that reaches a D pin is captured in shift, so hold is cut
+# from every register to the D pins of the scan flops, and setup stays timed.
+# Paths from the ports keep their hold check. The cut matters for the
+# functional crossings, which become scan_clk paths across three trees here.
+# The scan shift simulation (scripts/scan_shift.py) checks that every scan
+# flop takes SE from scan_en through buffers alone, and flushes every chain
+# on the gate-level netlist with D driven by the functional logic. A capture
+# cycle on scan_clk is not covered by this mode.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -208,7 +208,8 @@ Budgets count from the mean clock arrival at the port registers.
 
 ``scan_out`` is tied low in the RTL, and the chains are connected at scan
 insertion. It is observed only in shift, which is the reason for its false path
-in func.
+in func. In shift, ``scan_out`` changes after the falling edge of ``scan_clk``,
+behind a lockup latch at the end of each chain.
 
 Transfers
 ---------

@@ -670,7 +670,9 @@ with both high. Every register bank with an enable is behind a
 of the clk_mc tree, so gated and free branches balance.
 
 There are eight scan chains: six in clk_mc, one in clk_mesh and one in clk_fab.
-No chain crosses a clock domain, so no lockup latch is needed. The six clk_mc
+No chain crosses a clock domain. Each chain ends in a lockup latch on its last
+flop's clock, transparent while that clock is low, so ``scan_out`` changes
+after the falling edge and holds past the tester's rising edge. The six clk_mc
 chains are balanced to within one flop. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, with chains 0 to 5 in clk_mc, 6 in clk_mesh and 7 in clk_fab.
 

@@ -38,8 +38,8 @@ proc stage_settings {sdc} {
   # the platform gives the grid layers no resistance, which stops the grid checks
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
-  # clock wire above the leaves is M5 or M6 at double width and spacing
-  set_wire_rc -clock -resistance 9.65e-3 -capacitance 1.8e-1
+  # clock wire is M5 and M6 at their own width
+  set_wire_rc -clock -layers {M5 M6}
 
   set_routing_layers -signal M2-M7 -clock M5-M6
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -94,4 +94,34 @@ proc check_constraints {{excused {}}} {
     puts [join [lrange $lines 0 40] \n]
     error "check_setup found [llength $lines] lines of problems, see $report"
   }
+}
+
+# clk_mc insertion at every register and macro clock pin, early and late, in ps
+proc report_insertion {} {
+  set picosecond [sta::time_sta_ui 1e-12]
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set earliest 1e9
+  set latest 0.0
+  set outside 0
+  set sinks 0
+  foreach pin $pins {
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk_mc"} continue
+    set early [expr {[get_property $pin arrival_min_rise] / $picosecond}]
+    set late [expr {[get_property $pin arrival_max_rise] / $picosecond}]
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
+    if {$early < 270.0 || $late > 350.0} {
+      incr outside
+    }
+    incr sinks
+  }
+  puts [format "clk_mc insertion: %d sinks, early from %.1f ps, late to %.1f ps, %d outside 270 to 350 ps" $sinks $earliest $latest $outside]
 }

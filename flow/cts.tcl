@@ -74,22 +74,23 @@ puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 # neighbourhood: a clock gate, or for free-running registers a buffer. The
 # tree then balances the leaf drivers alone, so gated and free branches match.
 # Gates are cloned for this, and the copies share the enable.
-proc bisect {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+proc bisect {members limit {span 1e12}} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $members] <= $limit && ([llength $members] <= 2 || $width <= $span)} {
+    return [list $members]
+  }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 proc register_loads {net} {
   set members {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     lappend members [list $iterm $x $y]
   }
@@ -110,13 +111,16 @@ proc move_group {group net} {
   }
 }
 
+# A group also splits while it is wider than 20 um, since a long leaf net
+# makes its delay differ from the others.
 set leaf_limit 20
+set leaf_span [ord::microns_to_dbu 20.0]
 set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set clones 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set index 0
-  foreach group [bisect [register_loads $gated] $leaf_limit] {
+  foreach group [bisect [register_loads $gated] $leaf_limit $leaf_span] {
     set master [$db findMaster ICGx[expr {[llength $group] > 10 ? 3 : 2}]_ASAP7_75t_$clock_vt]
     if {$index == 0} {
       set copy $gate
@@ -142,7 +146,7 @@ set leaves 0
 foreach clock {clk_mc clk_mesh clk_fab} {
   set root [dict get $roots $clock]
   set index 0
-  foreach group [bisect [register_loads $root] $leaf_limit] {
+  foreach group [bisect [register_loads $root] $leaf_limit $leaf_span] {
     set leaf [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$clock_vt] ${clock}_leaf_$index]
     set net [odb::dbNet_create $block ${clock}_leaf_$index]
     [$leaf findITerm A] connect $root
@@ -159,36 +163,101 @@ global_connect
 puts "clock gates [llength $gates], copies added $clones, leaf buffers $leaves"
 detailed_placement
 
-# clk_mc trunk
-# One strong buffer beside the mux drives clk_mc from the south pin to a
-# second one in the middle of its leaf drivers, which roots the tree. The
-# trunk's depth sets the insertion delay.
-set sinks_x 0
-set sinks_y 0
-set sinks 0
+# clk_mc distribution
+# The leaf drivers are halved at the median of the longer side, the same
+# number of times for every branch, and each half gets a buffer at its
+# centre driven by the buffer of the half that it came from. Every leaf
+# driver then lies below the same cells, with equal counts at every split,
+# so only the wire between the centres differs.
+proc split_half {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc mean_point {members} {
+  set total_x 0
+  set total_y 0
+  foreach member $members {
+    incr total_x [lindex $member 1]
+    incr total_y [lindex $member 2]
+  }
+  return [list [expr {$total_x / [llength $members]}] [expr {$total_y / [llength $members]}]]
+}
+
+proc place_buffer {master name point} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  lassign $point x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
+proc split_times {members times path} {
+  if {$times == 0} {
+    return [list [list $path $members]]
+  }
+  set groups {}
+  set side 0
+  foreach half [split_half $members] {
+    lappend groups {*}[split_times $half [expr {$times - 1}] ${path}$side]
+    incr side
+  }
+  return $groups
+}
+
+proc build_branch {input members level path} {
+  global tree_cells tree_splits
+  if {$level == [llength $tree_splits]} {
+    move_group $members [[$input findITerm Y] getNet]
+    return
+  }
+  foreach group [split_times $members [lindex $tree_splits $level] $path] {
+    lassign $group name half
+    lassign [place_buffer [lindex $tree_cells $level] clk_mc_tree_$name [mean_point $half]] buffer net
+    [$buffer findITerm A] connect [[$input findITerm Y] getNet]
+    build_branch $buffer $half [expr {$level + 1}] $name
+  }
+}
+
 set mc_root [dict get $roots clk_mc]
+set members {}
 foreach iterm [$mc_root getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [$iterm getAvgXY] found x y
-  incr sinks_x $x
-  incr sinks_y $y
-  incr sinks
+  lappend members [list $iterm $x $y]
 }
-set middle [list [expr {$sinks_x / $sinks}] [expr {$sinks_y / $sinks}]]
+
+# Six splits leave about 18 leaf drivers below each last buffer. Quarters
+# below the top levels saved cells but spread the arrivals by 45 ps where a
+# group's four parts lay at unequal distance around the macros.
+if {![info exists tree_splits]} {
+  set tree_splits {1 1 1 1 1 1}
+}
+if {![info exists tree_cells]} {
+  set tree_cells {BUFx24 BUFx16f BUFx16f BUFx16f BUFx12f BUFx12f}
+}
+set tree_cells [lmap cell $tree_cells {string cat $cell _ASAP7_75t_ $clock_vt}]
+
+# the trunk runs from a buffer beside the mux to the root at the centre
 lassign [pin_center clk_mc] pin_x pin_y
-set trunk_net [$mc_root getName]
-if {![info exists trunk_fractions]} {
-  set trunk_fractions {0.02 1.0}
+set center [mean_point $members]
+lassign [place_buffer BUFx24_ASAP7_75t_$clock_vt clk_mc_trunk [list $pin_x [expr {$pin_y + 3000}]]] trunk trunk_net
+lassign [place_buffer BUFx24_ASAP7_75t_$clock_vt clk_mc_tree_root $center] root root_net
+[$trunk findITerm A] connect $mc_root
+[$root findITerm A] connect $trunk_net
+foreach member $members {
+  [lindex $member 0] disconnect
 }
-set index 0
-foreach fraction $trunk_fractions {
-  set x [ord::dbu_to_microns [expr {int($pin_x + $fraction * ([lindex $middle 0] - $pin_x))}]]
-  set y [ord::dbu_to_microns [expr {int($pin_y + $fraction * ([lindex $middle 1] - $pin_y))}]]
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_vt -net $trunk_net -location [list $x $y] \
-    -buffer_name clk_mc_trunk_$index -net_name clk_mc_trunk_$index
-  incr index
-}
-puts "clk_mc trunk ends at $middle (dbu) on $trunk_net"
+build_branch $root $members 0 ""
+puts "clk_mc tree: [llength $members] leaf drivers below splits $tree_splits, root at $center (dbu)"
 
 # nets added here are clock nets, so that routing and the wire estimate
 # treat those above the leaves as such
@@ -200,9 +269,9 @@ foreach net [$block getNets] {
 detailed_placement
 
 # trees
-# Only the nets down to the leaf drivers get a tree, and the leaf drivers are
-# all sinks of one tree, with no allowance for the delay below them.
-set tree_nets [list $trunk_net [[dict get $roots clk_mesh] getName] [[dict get $roots clk_fab] getName]]
+# clk_mesh and clk_fab get a tree down to their leaf drivers, which are all
+# sinks of one tree with no allowance for the delay below them.
+set tree_nets [list [[dict get $roots clk_mesh] getName] [[dict get $roots clk_fab] getName]]
 if {![info exists clustering]} {
   set clustering {}
 }

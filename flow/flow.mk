@@ -47,8 +47,9 @@ $(TPF_BUILD)/cts.odb: $(TPF_BUILD)/placed.odb flow/common.tcl flow/cts.tcl
 $(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/schedule.log flow/schedule.tcl
 
-$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl
+$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/shift_hold.tcl constraints/shift.sdc
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/repair.log flow/repair.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/shift_hold.log flow/shift_hold.tcl
 
 $(TPF_BUILD)/grouted.odb: $(TPF_BUILD)/repaired.odb flow/groute.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/groute.log flow/groute.tcl

@@ -13,12 +13,10 @@ report_tns
 # setup, then hold at both corners
 # Delay cells are allowed for hold alone. Each repair is held to the legal
 # placement before the next.
-# scan_en is held by case analysis in func, which hides its fanout of every
-# scan flop and clock gate from the repair, so it is freed for repair_design
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_passes 6
+source flow/test_nets.tcl
+# Setup is repaired with the 60 ps that global routing took from the worst
+# placement paths (long nets between the cache and the replay engine).
+repair_timing -setup -setup_margin 60 -repair_tns 100 -max_passes 6
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -115,6 +115,20 @@ foreach chain $chains {
     set previous [output_net $flop]
   }
 
+  # lockup latch at the chain end
+  # The last flop of a short tree launches well ahead of the mean arrival of
+  # all scan registers, which breaks scan_out hold in shift. A latch on that
+  # flop's own clock, transparent while it is low, moves scan_out to the
+  # falling edge, half a period from the tester's strobe.
+  set last [lindex $chain end]
+  set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$index"]
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  $latch setLocation {*}[$last getLocation]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $previous
+  set previous [odb::dbNet_create $block "scan_end_$index"]
+  [$latch findITerm Q] connect $previous
+
   # the rtl ties scan_out low, so its buffer and tie cell go
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_out getNet]
@@ -127,7 +141,7 @@ foreach chain $chains {
     odb::dbNet_destroy $tied
     set tied [expr {$input eq "" ? "NULL" : $input}]
   }
-  puts "chain $index: [llength $chain] flops, ends at [[lindex $chain end] getName]"
+  puts "chain $index: [llength $chain] flops, ends at [$last getName] and [$latch getName]"
   incr index
 }
 

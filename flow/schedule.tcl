@@ -1,4 +1,5 @@
-set ::corners {slow fast}
+# the tree is balanced at the slow corner alone
+set ::corners {slow}
 source flow/common.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -17,84 +18,47 @@ proc pin_name {iterm} {
 }
 
 # targets
-# The window of 270 to 350 ps holds at every sink with the 5% derates, so
-# late arrivals must lie between 298 and 350 ps. Leaves whose registers
-# arrive before 308 ps are delayed, which leaves 10 ps for routing. Macro
-# clock pins aim at 303 ps, ahead of most registers, for their read paths.
-set register_low 308.0
-set macro_target 303.0
+# The window of 270 to 350 ps holds at every sink with the derates. Early
+# arrival comes to about 0.855 of late in this tree, so late arrivals must lie
+# between 316 and 350 ps. Routed clock wire adds about 10 ps to the
+# placement estimate, so the tree aims 10 ps below the middle of that range.
+# Macro clock pins aim 10 ps earlier, for their read paths.
+set register_target 323.0
+set macro_target 313.0
 
-# leaf drivers of clk_mc and the mean arrival at their registers
-proc leaf_means {clock} {
-  set means {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set output GCLK
-    } elseif {[string match ${clock}_leaf_* [$inst getName]]} {
-      set output Y
-    } else {
-      continue
-    }
-    set total 0.0
-    set count 0
-    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set total [expr {$total + [arrival [pin_name $iterm]]}]
-      incr count
-    }
-    if {$count == 0} continue
-    set clocks [get_property [get_pins [$inst getName]/[expr {$output eq "GCLK" ? "CLK" : "A"}]] clocks]
-    if {[lsearch [lmap clk $clocks {get_name $clk}] $clock] < 0} continue
-    lappend means [list $inst [expr {$total / $count}]]
+proc output_of {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc input_of {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# mean late arrival and worst slew at the loads of a clock cell
+proc load_timing {inst} {
+  set total 0.0
+  set count 0
+  set slew 0.0
+  foreach iterm [[[$inst findITerm [output_of $inst]] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [pin_name $iterm]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    incr count
   }
-  return $means
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$total / $count}] $slew]
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
 proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# insertion delay
-# When most of the tree is early, the trunk takes one more buffer for each
-# step of about 25 ps, so that every branch moves together. Moving the
-# median past the low end would push the late tail out of the window.
-set mc_trunk [[$block findNet clk_mc_core] getName]
-for {set step 0} {$step < 4} {incr step} {
-  set middle [median [lmap pair [leaf_means clk_mc] {lindex $pair 1}]]
-  puts [format "clk_mc median register arrival %.0f ps" $middle]
-  if {$middle >= $register_low - 15} break
-  set driver [[[$block findNet $mc_trunk] getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $mc_trunk \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2000}]]] \
-    -buffer_name schedule_trunk_$step -net_name schedule_trunk_$step
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# early leaves
-# A leaf driver whose registers arrive early takes a small buffer at its
-# input in each round, about 15 ps each.
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-  set inserted 0
-  foreach pair [leaf_means clk_mc] {
-    lassign $pair inst mean
-    if {$mean >= $register_low} continue
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$input] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name schedule_leaf_$added -net_name schedule_leaf_$added
-    incr inserted
-    incr added
-  }
-  puts "round $round: $inserted leaf buffers"
-  if {$inserted == 0} break
-  detailed_placement
-  estimate_parasitics -placement
+  return [percentile $values 0.5]
 }
 
 # taps of the clk_mc tree and their arrivals
@@ -166,6 +130,7 @@ foreach inst [$block getInsts] {
   $buffer setLocation [expr {$pin_x - 2000}] $pin_y
   $buffer setPlacementStatus PLACED
   lappend macros [list $inst $buffer [pin_name [lindex $pins 0]] $pin_x $pin_y $time]
+  odb::dbStringProperty_create $inst tpf_planned_ps [format %.0f $macro_target]
 }
 global_connect
 detailed_placement
@@ -194,17 +159,129 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# sizing toward a common arrival
+# Each cell of a level takes the size, within a reach of steps from its own, whose
+# loads arrive nearest the target among the sizes that keep their slew under
+# the limit. The whole level moves by one step at a time and is timed once,
+# because a swap drops the wire estimate of its nets. Sizing keeps every cell
+# and wire in place, so the tree stays as it was built.
+proc trim {cells sizes target slew_limit {reach 2}} {
+  set db [ord::get_db]
+  set start {}
+  foreach inst $cells {
+    set index [lsearch $sizes [[$inst getMaster] getName]]
+    lappend start [expr {$index < 0 ? [llength $sizes] / 2 : $index}]
+  }
+  set best [lmap inst $cells {list {} 1e9}]
+  for {set offset -$reach} {$offset <= $reach} {incr offset} {
+    set tried {}
+    foreach inst $cells index $start {
+      set candidate [expr {min(max($index + $offset, 0), [llength $sizes] - 1)}]
+      lappend tried $candidate
+      $inst swapMaster [$db findMaster [lindex $sizes $candidate]]
+    }
+    estimate_parasitics -placement
+    set next {}
+    foreach inst $cells choice $best candidate $tried {
+      set timing [load_timing $inst]
+      if {[llength $timing]} {
+        lassign $timing mean slew
+        set cost [expr {abs($mean - $target) + ($slew > $slew_limit ? 1000 + $slew : 0)}]
+        if {$cost < [lindex $choice 1]} {
+          set choice [list $candidate $cost]
+        }
+      }
+      lappend next $choice
+    }
+    set best $next
+  }
+  set changed 0
+  foreach inst $cells choice $best index $start {
+    set candidate [lindex $choice 0]
+    if {$candidate eq ""} {
+      set candidate $index
+    }
+    $inst swapMaster [$db findMaster [lindex $sizes $candidate]]
+    if {$candidate != $index} {
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  return $changed
+}
+
+# cells of the clk_mc tree by level, and the leaf drivers below it
+set levels {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_mc_tree_([01]+)$} [$inst getName] -> path]} {
+    dict lappend levels [string length $path] $inst
+  }
+}
+set order [lsort -integer [dict keys $levels]]
+set depth [lindex $order end]
+set leaf_drivers {}
+foreach inst [dict get $levels $depth] {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaf_drivers [$iterm getInst]
+    }
+  }
+}
+
+set buffer_sizes [lmap size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {string cat $size _ASAP7_75t_SL}]
+set gate_sizes [lmap size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {string cat $size _ASAP7_75t_SL}]
+set leaf_sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {string cat $size _ASAP7_75t_SL}]
+
+# Levels are trimmed from the root down, each toward the early end of its
+# own arrivals, and the leaf drivers last to the register target.
+foreach level $order {
+  set cells [dict get $levels $level]
+  set target [percentile [lmap inst $cells {lindex [load_timing $inst] 0}] 0.1]
+  set changed [trim $cells $buffer_sizes $target 80.0]
+  puts [format "level %d: %d cells, target %.1f ps, %d resized" $level [llength $cells] $target $changed]
+}
+
+# insertion delay
+# The trunk buffer's size sets the common delay, so that the leaf drivers'
+# inputs arrive one typical leaf stage ahead of the register target.
+set leaf_stage 33.0
+set trunk [$block findInst clk_mc_trunk]
+set best_cost 1e9
+foreach size [lreverse $buffer_sizes] {
+  $trunk swapMaster [$db findMaster $size]
+  estimate_parasitics -placement
+  set arrival [median [lmap inst $leaf_drivers {arrival [$inst getName]/[input_of $inst]}]]
+  set cost [expr {abs($arrival + $leaf_stage - $register_target)}]
+  if {$cost < $best_cost} {
+    set best_cost $cost
+    set best $size
+  }
+}
+$trunk swapMaster [$db findMaster $best]
+estimate_parasitics -placement
+puts [format "trunk %s, leaf driver inputs at %.1f ps" $best [median [lmap inst $leaf_drivers {arrival [$inst getName]/[input_of $inst]}]]]
+
+set gates [lmap inst $leaf_drivers {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set buffers [lmap inst $leaf_drivers {expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+set changed [trim $gates $gate_sizes $register_target 70.0 4]
+incr changed [trim $buffers $leaf_sizes $register_target 70.0 5]
+puts [format "leaf drivers: %d, %d resized" [llength $leaf_drivers] $changed]
+detailed_placement
+estimate_parasitics -placement
+set means [lmap inst $leaf_drivers {lindex [load_timing $inst] 0}]
+report_insertion
+puts [format "clk_mc leaf means %.1f to %.1f ps, median %.1f ps" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [median $means]]
+
 # non-default rule above the leaves
-# Clock nets that drive only tree buffers run on M5 and M6 at double spacing,
-# and at double width on M6. M5 takes rectangles only, and its wider wire
-# left 123 shapes at vias and default-width ends that the router could not
-# mend.
+# Clock nets that drive only tree buffers run on M5 and M6 at their default
+# width and double spacing. A wider M6 wire breaks the deck's width rule
+# (M6.W.3) unless it is an odd multiple, and M5 takes rectangles only.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
-foreach name {M5 M6} factor {1 2} {
+foreach name {M5 M6} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend widths $name [ord::dbu_to_microns [$layer getWidth]]
   lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

@@ -151,7 +151,7 @@ def downstream(net):
             master = iterm.getInst().getMaster().getName()
             if iterm.getMTerm().getName() == "SI":
                 flops.append(iterm.getInst())
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|HB)", master) or (master.startswith("DLL") and iterm.getMTerm().getName() == "D"):
                 output = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()][0]
                 if output.getNet() is not None:
                     nets.append(output.getNet())

@@ -7,6 +7,7 @@ CHAINS = 8
 EXTRA_CYCLES = 100
 BUFFER = re.compile(r"^(BUF|HB|CKBUF|DLY)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LOCKUP = re.compile(r"^DLLx\d_ASAP7")
 
 netlist_path, models_path, work = sys.argv[1], sys.argv[2], Path(sys.argv[3])
 work.mkdir(parents=True, exist_ok=True)
@@ -53,25 +54,27 @@ for master, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;",
 
 
 def downstream(net):
-    """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    """Scan inputs and scan_out ports that a net reaches through buffers, inverters and lockup latches."""
     found = []
-    nets = [(net, 0)]
+    nets = [(net, 0, ())]
     seen = set()
     while nets:
-        current, inverted = nets.pop()
+        current, inverted, latches = nets.pop()
         if current in seen:
             continue
         seen.add(current)
         ports = [port for port, source in alias.items() if canonical(source) == current and port.startswith("scan_out[")]
         if current.startswith("scan_out["):
             ports.append(current)
-        found += [("port", port, inverted) for port in ports]
+        found += [("port", port, inverted, latches) for port in ports]
         for name, pin in loads.get(current, []):
             master, connections = instances[name]
             if pin == "SI":
-                found.append(("flop", name, inverted))
+                found.append(("flop", name, inverted, latches))
             elif pin == "A" and "Y" in connections and (BUFFER.match(master) or INVERTER.match(master)):
-                nets.append((connections["Y"], inverted ^ bool(INVERTER.match(master))))
+                nets.append((connections["Y"], inverted ^ bool(INVERTER.match(master)), latches))
+            elif pin == "D" and "Q" in connections and LOCKUP.match(master):
+                nets.append((connections["Q"], inverted, latches + (name,)))
     return found
 
 
@@ -93,7 +96,9 @@ for index in range(CHAINS):
             fail(f"chain {index} forks after {length} flops into {[item[1] for item in flops]}")
         if len(flops) != 1:
             break
-        _, name, inverted = flops[0]
+        _, name, inverted, latches = flops[0]
+        if latches:
+            fail(f"chain {index} passes the latch {latches[0]} ahead of {name}")
         if name in chained:
             fail(f"chain {index} loops at {name}")
             break
@@ -111,13 +116,34 @@ for index in range(CHAINS):
         chains.append(None)
         continue
     inversion ^= ends[0][2]
+    # each chain ends in one lockup latch, which holds scan_out through the rising edge
+    latches = ends[0][3]
+    if len(latches) != 1:
+        fail(f"chain {index} reaches {scan_out} through {len(latches)} lockup latches, not one")
     chains.append((length, inversion))
-    print(f"chain {index}: {length} flops traced, {'inverting' if inversion else 'not inverting'}")
+    print(f"chain {index}: {length} flops traced, {'inverting' if inversion else 'not inverting'}, ends in {', '.join(latches) or 'no latch'}")
 
 scan_flops = [name for name, (master, connections) in instances.items() if "SI" in connections or master.startswith("SDF")]
 print(f"scan flops: {len(scan_flops)}, on chains: {len(chained)}")
 if len(scan_flops) != len(chained):
     fail(f"{len(scan_flops) - len(chained)} scan flops are on no chain")
+
+# scan enable
+# The shift constraints cut hold from registers to every scan flop's D pin,
+# which holds only while SE follows scan_en, so each SE is traced back
+# through buffers.
+buffered = {connections["Y"]: connections.get("A") for master, connections in instances.values()
+            if BUFFER.match(master) and "Y" in connections}
+elsewhere = []
+for name in scan_flops:
+    net = instances[name][1].get("SE")
+    while net in buffered:
+        net = buffered[net]
+    if net != "scan_en":
+        elsewhere.append(name)
+print(f"scan flops with SE from scan_en: {len(scan_flops) - len(elsewhere)} of {len(scan_flops)}")
+if elsewhere:
+    fail(f"{len(elsewhere)} scan flops take SE from something other than scan_en, first {elsewhere[0]}")
 
 # shift simulation
 traced = [chain for chain in chains if chain]
@@ -139,13 +165,15 @@ if build.returncode != 0:
 run = subprocess.run(["vvp", "-n", str(binary), f"+cycles={cycles}"], capture_output=True, text=True)
 (work / "scan_shift.log").write_text(run.stdout + run.stderr)
 driven = []
+high = []
 seen = []
 for line in run.stdout.splitlines():
-    match = re.fullmatch(r"SHIFT (\d+) ([01xz]{8}) ([01xz]{8})", line)
+    match = re.fullmatch(r"SHIFT (\d+) ([01xz]{8}) ([01xz]{8}) ([01xz]{8})", line)
     if match:
         # the printed vectors run from bit 7 down to bit 0
         driven.append(match.group(2)[::-1])
-        seen.append(match.group(3)[::-1])
+        high.append(match.group(3)[::-1])
+        seen.append(match.group(4)[::-1])
 if run.returncode != 0 or "SHIFT DONE" not in run.stdout or len(seen) != cycles:
     fail(f"simulation stopped after {len(seen)} of {cycles} cycles (vvp exit {run.returncode}), see {work / 'scan_shift.log'}")
     seen = []
@@ -168,9 +196,14 @@ for index, chain in enumerate(chains):
     unknown = sum(bit not in "01" for bit in observed)
     wrong = sum(got in "01" and want != got for want, got in zip(expected, observed))
     shown = next((lag for lag in range(1, cycles - 16) if follows(index, lag)), "none")
-    print(f"chain {index}: {length} flops, {len(observed)} bits compared, {wrong} wrong, {unknown} unknown, simulated length {shown}")
+    # while scan_clk is high, scan_out still shows the bit of the cycle before
+    early = sum(high[cycle][index] != seen[cycle - 1][index] for cycle in range(1, cycles))
+    print(f"chain {index}: {length} flops, {len(observed)} bits compared, {wrong} wrong, {unknown} unknown, "
+          f"simulated length {shown}, {early} changes while scan_clk is high")
     if wrong or unknown:
         fail(f"chain {index} does not shift through its {length} flops")
+    if early:
+        fail(f"scan_out[{index}] changes while scan_clk is high in {early} cycles, so its chain end holds nothing past the rising edge")
 
 if failures:
     print(f"scan_shift: {len(failures)} failures")

@@ -84,10 +84,13 @@ module scan_shift;
   );
 
   // shift
-  // Each cycle drives a random bit into every chain ahead of the rising edge
-  // and prints what it drove and what scan_out shows after the edge.
+  // Each cycle drives a random bit into every chain ahead of the rising edge.
+  // scan_out is sampled twice, while scan_clk is high and at the tester's
+  // strobe just ahead of the next rising edge, because the lockup latch at
+  // each chain end must hold its bit through the rising edge.
   int cycles;
   int seed = 1;
+  logic [7:0] scan_out_high;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) begin
@@ -97,9 +100,11 @@ module scan_shift;
     void'($value$plusargs("seed=%d", seed));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = $random(seed);
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
-      $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
+      #2 scan_clk = 1'b1;
+      #2 scan_out_high = scan_out;
+      #3 scan_clk = 1'b0;
+      #2 $display("SHIFT %0d %b %b %b", cycle, scan_in, scan_out_high, scan_out);
+      #1;
     end
     $display("SHIFT DONE");
     $finish;

@@ -407,6 +407,11 @@ reason = "status and counter snapshot held in clk_mc while the status toggle cro
 
 # structure
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch at each chain end, transparent while the chain's clock is low, holds scan_out past the rising edge in shift"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1 of HTRANS is decoded"

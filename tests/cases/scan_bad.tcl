@@ -10,7 +10,11 @@ proc last_flop {index} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
   set driver [[$net getFirstOutput] getInst]
   while {![string match SDFH* [[$driver getMaster] getName]]} {
-    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm D]
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
   }
   return $driver
 }
