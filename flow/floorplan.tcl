@@ -18,6 +18,14 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# macros by master
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [[$inst getMaster] getName] $inst
+  }
+}
+
 # frozen core of 2,863 sites by 916 rows, derived in doc/plan.rst
 set width [expr {2863 * $site_width}]
 set height [expr {916 * $row_height}]
