@@ -1052,38 +1052,94 @@ Each clock enters through its ``tpf_clock_mux``, which is placed beside the
 clock pin, so the mux output is the root of the tree in both modes. The clock
 cells are SLVT, because every stage counts against the insertion window.
 
-Every register hangs from a leaf driver of at most 20 registers of one
-neighbourhood. A gated register's leaf driver is its clock gate: the synthesized
-gates are cloned by location until each copy drives 20 registers or fewer, and
-the copies share the enable. A free-running register's leaf driver is a buffer of
-the same strength. The tree then balances the leaf drivers, about 940 of them in
-clk_mc, and gated and free branches match without an allowance for the gate.
+Every register hangs from a leaf driver of at most 20 registers that lie within
+20 um of each other. A gated register's leaf driver is its clock gate: the
+synthesized gates are cloned by location until each copy meets both limits, and
+the copies share the enable. A free-running register's leaf driver is a buffer.
+clk_mc has about 1,150 leaf drivers. clk_mesh and clk_fab are small and get
+trees from the tree builder down to their leaf drivers.
 
-clk_mc has a trunk of two strong buffers from the south pin to the middle of the
-leaf drivers, and the tree builder roots a single tree there. clk_mesh and clk_fab
-get trees from their muxes. Nets above the leaves run on M5 and M6 at double width
-and spacing.
+The clk_mc distribution is built by script. The leaf drivers are split in
+halves at the median of the longer side of their spread, six times over, and
+every branch takes the same number of splits, so the two sides of every split
+hold equal counts. Each group gets a buffer at the mean position of its leaf
+drivers, driven by the buffer of the group that it came from, and each of the 64
+last buffers drives about 18 leaf drivers. A trunk buffer beside the clock mux
+drives the root buffer at the centre of the leaf drivers over 106 um of M5.
 
-The skew schedule is set after the tree is built, with the 5% derates, so the
-late arrival at every sink must lie between 298 and 350 ps at SS.
+The schedule stage then sizes the tree without moving any cell. Each level, from
+the root down, is sized toward the early end (the 10th percentile) of its own
+arrivals, which evens out the wire between the group centres. The trunk buffer's
+size then sets the common delay, and the leaf drivers are sized last toward the
+register target, within a slew of 70 ps at SS. Each macro clock pin gets its own
+buffer, fed from the tree net whose arrival gives its planned latency. Clock nets
+above the leaf drivers run on M5 and M6 at default width and double spacing.
 
-.. list-table:: Skew schedule
+Insertion window
+~~~~~~~~~~~~~~~~
+
+The window is 270 to 350 ps at every clk_mc sink at SS, early and late with the
+5% derates. Early arrival in this tree is about 0.85 of late, because the
+derates and the early slews both shorten every stage, so late arrivals must lie
+between 318 and 350 ps, a window of 32 ps. Global routing adds about 10 ps to
+the placement estimate of the same tree (run C2, try D1), so the schedule stage
+aims at 323 ps on the estimate, 10 ps below the middle, and macro clock pins
+10 ps earlier, for their read paths.
+
+The budget below gives each level of the distribution its share of the spread,
+as the 5th to 95th percentile of its stage delay at SS late with the derates.
+The measured column is try D5 of run C2, the structure that the flow builds, on
+the placement estimate.
+
+.. list-table:: Skew budget of clk_mc
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 14 16 16 18
 
-   * - Step
-     - Rule
-   * - trunk
-     - one more buffer on the trunk, about 25 ps, while the median register
-       arrival is below 308 ps
-   * - early leaves
-     - a small buffer at the input of each leaf driver whose registers arrive
-       before 308 ps, one for each round
-   * - late leaves
-     - a leaf driver whose registers arrive after 340 ps is moved to the tap that
-       gives 324 ps
-   * - macros
-     - each macro clock pin gets its own buffer, fed from the tap that gives
-       303 ps, so that macro read paths gain the difference to their registers
+   * - Level
+     - Delay (ps)
+     - Budget (ps)
+     - Measured (ps)
+     - Cause
+   * - port, mux and trunk
+     - 80
+     - 0
+     - 0
+     - common to every sink
+   * - root and levels 1 to 3
+     - 109
+     - 6
+     - 6
+     - wire between group centres
+   * - levels 4 to 6
+     - 64
+     - 6
+     - 9
+     - wire between group centres
+   * - last buffer to leaf driver
+     - 35
+     - 6
+     - 8
+     - 18 loads at unequal distance
+   * - leaf driver and leaf net
+     - 35
+     - 6
+     - 11
+     - register count under each driver
+   * - routing
+     - 10
+     - 2
+     - 2
+     - detours and vias
+   * - late arrival, 1st to 99th percentile
+     - 324
+     - 26
+     - 33
+     - against a window of 32
 
-doc/skew_schedule.rst lists every sink with a scheduled offset.
+The measured spread misses the budget at the three lowest levels, where sizing
+alone cannot make up for a leaf driver that lies far from its last buffer or
+drives only a few registers, so the window is not met at every sink.
+
+doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
+clock pins with their planned and measured latency, and summarizes the
+balancing by level.

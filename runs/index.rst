@@ -68,4 +68,6 @@ cells and macros.
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
-:doc:`r1_route` (R1 and R2 were stopped, R3 routed) and :doc:`signoff_run`.
+:doc:`r1_route` (R1 and R2 were stopped, R3 routed), :doc:`signoff_run` and
+:doc:`c2_clock_distribution` (the clk_mc distribution by script, seven tries on
+the R3 placement).
