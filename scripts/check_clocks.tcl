@@ -94,6 +94,20 @@ foreach {clock low high} {clk_mc 270 350 clk_mesh {} 350 clk_fab {} {}} {
   }
   puts [format "%s insertion: %d sinks, early min %.1f ps, late max %.1f ps (%s), %d outside" $clock [llength $rows] $earliest $latest $window $outside]
   if {$low eq "" && $high eq ""} continue
+
+  # arrival histogram in 10 ps bins
+  set bins [dict create]
+  foreach row $rows {
+    foreach side {early late} value [lrange $row 1 2] {
+      dict incr bins [list $side [expr {int(floor($value / 10.0)) * 10}]]
+    }
+  }
+  puts "$clock arrivals in 10 ps bins (from, early sinks, late sinks):"
+  foreach start [lsort -integer -unique [lmap key [dict keys $bins] {lindex $key 1}]] {
+    set early [expr {[dict exists $bins [list early $start]] ? [dict get $bins [list early $start]] : 0}]
+    set late [expr {[dict exists $bins [list late $start]] ? [dict get $bins [list late $start]] : 0}]
+    puts [format "  %4d %6d %6d" $start $early $late]
+  }
   set worst [lrange [lsort -real -decreasing -index 2 $rows] 0 2]
   if {$low ne ""} {
     lappend worst {*}[lrange [lsort -real -index 1 $rows] 0 2]

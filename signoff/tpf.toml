@@ -415,3 +415,24 @@ reason = "one lockup latch at each chain end, transparent while the chain's cloc
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1 of HTRANS is decoded"
+
+# hand-off views, committed by make release-views from the build they came from
+[[rebuilt]]
+committed = "views/tpf.lef"
+built = "build/tpf/views/tpf.lef"
+
+[[rebuilt]]
+committed = "views/tpf_*.lib"
+built = "build/tpf/views/tpf_*.lib"
+
+[[rebuilt]]
+committed = "views/tpf_*.sdc"
+built = "build/tpf/views/tpf_*.sdc"
+
+[[rebuilt]]
+committed = "views/tpf_scan_chains.txt"
+built = "build/tpf/views/tpf_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/skew_schedule.rst"
+built = "build/tpf/views/skew_schedule.rst"
