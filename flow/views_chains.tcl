@@ -7,8 +7,9 @@ set clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 
-# The stitch may pass hold buffers and inverters between flops, so the walk
-# follows them and keeps the polarity that it picks up on the way.
+# The stitch may pass hold buffers and inverters between flops, and ends in
+# a lockup latch, so the walk follows them and keeps the polarity that it
+# picks up on the way.
 proc next_stops {net} {
   set found {}
   set queue [list $net 0]
@@ -26,8 +27,8 @@ proc next_stops {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB|CKBUF|DLY|INV|CKINV)} $master]} {
-        set output [$inst findITerm Y]
+      } elseif {($pin eq "A" && [regexp {^(BUF|HB|CKBUF|DLY|INV|CKINV)} $master]) || ($pin eq "D" && [string match DLL* $master])} {
+        set output [$inst findITerm [expr {$pin eq "D" ? "Q" : "Y"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
         }
