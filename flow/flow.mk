@@ -60,7 +60,7 @@ $(TPF_BUILD)/routed.odb: $(TPF_BUILD)/grouted.odb flow/droute.tcl
 $(TPF_BUILD)/eco.odb: $(TPF_BUILD)/routed.odb flow/eco.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/eco.log flow/eco.tcl
 
-$(TPF_BUILD)/final.odb: $(TPF_BUILD)/routed.odb flow/finish.tcl
+$(TPF_BUILD)/final.odb: $(TPF_BUILD)/eco.odb flow/finish.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/finish.log flow/finish.tcl
 
 # the finish stage writes these beside the database
