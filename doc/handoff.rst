@@ -210,7 +210,8 @@ scan_clk at 100 MHz. In functional mode both are tied low. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold clk_mc flops, chain 6
 clk_mesh flops and chain 7 clk_fab flops, and no chain crosses a clock domain.
 The scan flops drive the chain from QN, so every bit is inverted once per
-flop. ``tpf_scan_chains.txt`` lists each chain with its clock, length and
+flop. Each chain ends in a lockup latch on its last flop's clock, so
+``scan_out`` changes after the falling edge of scan_clk. ``tpf_scan_chains.txt`` lists each chain with its clock, length and
 polarity, and then its flops in order from ``scan_in``, each with the polarity
 of its bit as seen at ``scan_in``. The file is traced from the routed
 database when the views are written, and the views fail when a chain forks,
@@ -219,78 +220,59 @@ ends elsewhere, mixes clocks or leaves a scan flop out.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on six M9 straps each. It is fed
-from the processor's bump array on a 50 um pitch per rail. For the static IR
-analysis each bump is three source points, 6 um apart, under its 16 um pad on
-an M9 strap. VDD pads sit over the VDD straps at x = 36.36, 86.36 and
-136.36 um and VSS pads over the VSS straps at x = 33.16, 83.16 and 133.16 um,
-with the VSS rows 25 um above the VDD rows. The macros are assumed at 3 mW for
-each 256x128 or 2048x39 macro and 1.5 mW for each smaller one, at full rate,
-18 mW for the seven. Their Liberty views are typical only, so every power and
-drop figure is an estimate.
+The block has one supply pair, VDD and VSS, on M9 straps of 1.44 um at a
+pitch of 5.0 um per rail, which cover the core. It is fed from the processor's
+bump array on a 50 um pitch per rail, 15 bumps per rail in three columns and
+five rows. VDD pads are centred at x = 30.66, 80.66 and 130.66 um and
+y = 13 to 213 um, and VSS pads at x = 28.16, 78.16 and 128.16 um and
+y = 38 to 238 um, so the VSS rows lie 25 um above the VDD rows. Each 16 um pad
+covers three straps of its rail, and for the static IR analysis each of those
+straps takes three source points 6 um apart under the pad, 135 points per rail.
+The macros are assumed at 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for
+each smaller one, at full rate, 18 mW for the seven. Their Liberty views are
+typical only, so every power and drop figure is an estimate.
 
 Figures of the last run
 -----------------------
 
-The figures below come from run R3, from the whole sign-off run of it
-(tpf_record) and from ``make views`` and ``make check-views`` on its database.
-The shift constraints gained a hold cut at the scan flops' D pins after
-tpf_record, so the SDC check compares with a sign-off timing run of R3 on the
-present constraints. R3 is not signed off.
+The figures below come from run R5, the release build, from its recorded
+sign-off run and from the project's own checks and ``make check-views`` on its
+database. R5 is not signed off.
 
-.. list-table:: Clock insertion delay at the sinks, sign-off run tpf_record of R3
+.. list-table:: Mean clock arrival at the port registers, sign-off run of R5
    :header-rows: 1
-   :widths: 16 12 12 18 18 24
+   :widths: 22 26 26 26
 
    * - Clock
-     - Corner
-     - Sinks
-     - Earliest (ps)
-     - Latest (ps)
-     - Mean, port budget reference (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - clk_mc
-     - SS
-     - 12,570
-     - 299.7
-     - 391.7
-     - 322.1
-   * - clk_mc
-     - FF
-     - 12,570
-     - 206.3
-     - 277.9
-     - 226.1
+     - 287.3
+     - 229.4
+     - 198.7
    * - clk_mesh
-     - SS
-     - 711
-     - 117.6
-     - 130.3
-     - 125.0
-   * - clk_mesh
-     - FF
-     - 711
-     - 72.1
-     - 81.3
-     - 77.3
+     - 132.0
+     - 98.4
+     - 80.3
    * - clk_fab
-     - SS
-     - 737
-     - 140.0
-     - 179.5
-     - 151.5
-   * - clk_fab
-     - FF
-     - 737
-     - 85.1
-     - 108.8
-     - 95.7
+     - 157.8
+     - 120.2
+     - 100.1
+   * - scan_clk, shift
+     - 431.2
+     - 344.6
+     - 298.9
 
-The sign-off run drives each clock port with a BUFx2 cell, and the figures
-above include it. From the clock pin, with the derates, the clk_mc sinks of
-R3 lie from 255.2 to 416.7 ps at SS (check-views), and 5,112 of 12,578 lie
-outside the window.
+Every port budget counts from these arrivals, which include the BUFx2 cell
+that drives each clock port in the sign-off run. At SS with the derates the
+clk_mc sinks lie from 237 ps early to 356 ps late (scripts/check_clocks.tcl),
+and 11,110 of 12,584 lie outside the window of 270 to 350 ps, nearly all below
+it. clk_mesh lies from 105 to 152 ps and clk_fab from 127 to 181 ps. The port
+registers of each domain lie within 33 ps (clk_mc), 14 ps (clk_mesh) and 25 ps
+(clk_fab) of each other.
 
-.. list-table:: Scan chains, views of R3
+.. list-table:: Scan chains, views of R5
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -311,7 +293,7 @@ outside the window.
      - 737
      - inverted
 
-.. list-table:: Power and static drop at SS, sign-off run tpf_record of R3
+.. list-table:: Power and static drop at SS, sign-off run of R5
    :header-rows: 1
    :widths: 50 25 25
 
@@ -319,22 +301,22 @@ outside the window.
      - One instance
      - Twelve instances
    * - workload power, all
-     - 49.6 mW
-     - 595 mW
+     - 49.3 mW
+     - 591 mW
    * - of which macros, as the power analysis counts them
      - 36.2 mW
      - 435 mW
    * - static drop on VDD (limit 2%)
-     - 3.67%, 23.2 mV
+     - 0.86%, 5.4 mV
      -
    * - static drop on VSS (limit 2%)
-     - 4.22%, 26.6 mV
+     - 1.09%, 6.9 mV
      -
 
 Both drops peak at the replay buffer in the middle of the core. The drop of
 the processor's own grid and package adds to the block's.
 
-.. list-table:: View checks on R3
+.. list-table:: View checks on R5
    :header-rows: 1
    :widths: 14 14 72
 
@@ -343,23 +325,20 @@ the processor's own grid and package adds to the block's.
      - Figures
    * - LEF
      - pass
-     - outline, 1,277 signal pins (44 north, 1,126 south, 107 west), 12 supply
-       straps and the obstructions of M1 to M7 agree with the GDS
+     - outline, signal pins by edge and layer, supply straps and the
+       obstructions of M1 to M7 agree with the GDS
    * - Liberty
      - fail
-     - With the 5% derates on the model, its clock tree paths agree with the
-       flat design within 0.1 ps and its output setup slacks within 17 ps
-       (SS) and 9 ps (FF). Input slacks on the model are larger than flat by
-       7 to 36 ps at SS and 6 to 23 ps at FF, and output hold slacks by 15 to
-       55 ps and 9 to 30 ps. The reset inputs differ by 64 to 122 ps, because
-       their bounds ignore clock latency.
+     - 5,014 items at SS and 4,986 at FF lie outside the tolerance, with the
+       model's port slacks larger than flat, as on R3 (inputs, output hold and
+       the reset bounds that ignore clock latency)
    * - SDC
      - fail
-     - The functional views give the worst setup and hold slack of the
-       sign-off timing run of R3 exactly at SS and FF. The shift views differ
-       by 57 ps (SS) and 64 ps (FF) in setup and 1.6 and 8.6 ps in hold,
-       because the scan_clk reference register that the constraints pick
-       nearest the mean arrival is another one on the views' extraction.
+     - The functional views give the sign-off run's worst setup and hold
+       slacks at SS and FF within 1 ps. The shift views differ by 3.7 ps
+       (hold at SS), 1.5 ps (setup at FF) and 2.4 ps (hold at FF), because
+       each reader picks its own reference register near the mean scan_clk
+       arrival.
 
 Known limitations
 -----------------
@@ -368,42 +347,38 @@ The block is not signed off. The open items of the sign-off run stand in
 ``signoff/pending``, and the weaknesses of the design in
 :doc:`design_review`, section Weaknesses found while building.
 
-.. list-table:: Open items of R3
+.. list-table:: Open items of R5
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
-   * - setup and hold
-     - Setup misses by 89 ps at SS on 97 endpoints and functional hold by
-       18.7 ps at FF. Shift hold misses by 292 ps where the functional
-       crossings are timed as one scan_clk domain, and ``scan_out`` hold by
-       139 ps.
+   * - setup
+     - Setup misses by 80 ps at SS in func on 53 endpoints, all on the long
+       paths from u_cache to u_replay inside the block. The block then runs
+       at about 750 MHz at SS, and at 800 MHz at typical corners only with
+       that risk.
+   * - shift hold
+     - Hold misses by 8 ps at SS and 14 ps at FF from the ``mc_dq_level``
+       ports into D pins, and output hold on ``mesh_miss_ready`` by 24 ps at
+       FF, all in shift. A tester that holds its inputs 25 ps past the
+       scan_clk edge meets them.
    * - slew
-     - 230 pins exceed the 320 ps slew limit at SS, worst 545 ps on the scan
-       clock into the clk_mc mux.
-   * - clock pin slew
-     - Clock pin slew reaches 234 ps at TT (796 of 14,018 pins over 60 ps).
-   * - static drop
-     - 3.67% on VDD and 4.22% on VSS against 2%, so the processor's share of
-       the drop is already spent.
-   * - DRC
-     - 12 markers of M6.W.3 on the clock wires at double width.
+     - 527 pins exceed the 320 ps slew limit at SS, worst 412 ps, on
+       functional nets inside the block.
    * - insertion window
-     - 5,112 of 12,578 clk_mc sinks lie outside 270 to 350 ps at SS, so the
-       window that the controller balances against does not hold at every
-       sink.
-   * - skew schedule
-     - The schedule lists no offset and no planned macro latency, and four
-       macro clock pins lie outside the window.
+     - 11,110 of 12,584 clk_mc sinks lie outside 270 to 350 ps at SS, nearly
+       all early (250 to 270 ps), and the macro clock pins arrive 25 to 40 ps
+       before their planned latency. The controller must balance against the
+       measured mean arrival at the port registers, not against the window.
    * - timing model
      - The Liberty model is optimistic at the ports against the flat timing,
        so the top level must be signed off with the flat netlist, the SPEF and
        the SDC views, and the model serves only for planning.
    * - shift constraints
-     - The shift views count the scan port budgets from another register than
-       sign-off does, which moves the shift slacks by up to 64 ps against a
-       4 ns budget.
+     - The shift views count the scan port budgets from the register nearest
+       the mean scan_clk arrival, which each reader picks again, so shift
+       slacks move by a few ps against a 4 ns budget.
 
 .. list-table:: Weaknesses of the design
    :header-rows: 1
@@ -420,10 +395,10 @@ The block is not signed off. The open items of the sign-off run stand in
      - None. The reset lengths include it.
    * - Catch-up assumes an allocation four cycles after its trigger.
      - None at the ports.
-   * - Interleaved sequences can prefetch an address twice within 4 to 18
-       misses.
-     - The controller can receive a duplicate prefetch, which is open.
-   * - A packer push refused while a read of the same line waits at the
-       controller port may lose a line.
-     - Suspected, not reproduced. A controller that holds a read for twelve
-       or more misses may see a lost history line.
+   * - A read that the controller holds at the metadata port while its line
+       fills loses that history line.
+     - A controller that holds a metadata read for many misses sees one lost
+       history line, with break set on the next, as doc/interface.rst states.
+   * - ``+test=streams`` fails at many seeds other than the bench's, because
+       no stream follows a sequence beyond the eighth.
+     - Coverage with many interleaved streams varies with the miss pattern.

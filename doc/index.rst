@@ -10,3 +10,4 @@ Mazzanova-TPF
    design_review
    skew_schedule
    handoff
+   release_notes

@@ -1084,7 +1084,10 @@ derates and the early slews both shorten every stage, so late arrivals must lie
 between 318 and 350 ps, a window of 32 ps. Global routing adds about 10 ps to
 the placement estimate of the same tree (run C2, try D1), so the schedule stage
 aims at 323 ps on the estimate, 10 ps below the middle, and macro clock pins
-10 ps earlier, for their read paths.
+10 ps earlier, for their read paths. After detailed routing and extraction the same tree
+came out about 27 ps below the placement estimate and the macro clock pins 25
+to 40 ps below their target (run R5), so the routed tree misses the window on
+its early side, and the target does not yet allow for that.
 
 The budget below gives each level of the distribution its share of the spread,
 as the 5th to 95th percentile of its stage delay at SS late with the derates.

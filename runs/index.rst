@@ -65,9 +65,27 @@ cells and macros.
      - none
      - 0 router, 12 deck
      - 20,956
+   * - R4
+     - STREAMS 8, RTL a712f04
+     - GDS, whole sign-off run
+     - -86
+     - -2.31
+     - -1.5 func, -24 shift
+     - none
+     - 0 router, 0 deck
+     - 20,918
+   * - R5
+     - R4 after the ECO stage
+     - GDS, whole sign-off and release run
+     - -80
+     - -1.97
+     - met func, -24 shift
+     - none
+     - 0 router, 0 deck
+     - 20,918
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
 :doc:`r1_route` (R1 and R2 were stopped, R3 routed), :doc:`signoff_run` and
 :doc:`c2_clock_distribution` (the clk_mc distribution by script, seven tries on
-the R3 placement).
+the R3 placement) and :doc:`r4_r5_release` (the release build).
