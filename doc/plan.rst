@@ -1060,11 +1060,14 @@ clk_mc has about 1,150 leaf drivers. clk_mesh and clk_fab are small and get
 trees from the tree builder down to their leaf drivers.
 
 The clk_mc distribution is built by script. The leaf drivers are split in
-halves at the median of the longer side of their spread, six times over, and
+halves at the median of the longer side of their spread, seven times over, and
 every branch takes the same number of splits, so the two sides of every split
 hold equal counts. Each group gets a buffer at the mean position of its leaf
-drivers, driven by the buffer of the group that it came from, and each of the 64
-last buffers drives about 18 leaf drivers. A trunk buffer beside the clock mux
+drivers, driven by the buffer of the group that it came from, and each of the 128
+last buffers drives about 9 leaf drivers. Six splits (runs C2 to R5) left 18
+leaf drivers on each last buffer, whose nets reached clock gates up to 35 um
+away, and gave the tree about 23 ps less insertion than the routed window
+needs. A trunk buffer beside the clock mux
 drives the root buffer at the centre of the leaf drivers over 106 um of M5.
 
 The schedule stage then sizes the tree without moving any cell. Each level, from
@@ -1081,13 +1084,13 @@ Insertion window
 The window is 270 to 350 ps at every clk_mc sink at SS, early and late with the
 5% derates. Early arrival in this tree is about 0.85 of late, because the
 derates and the early slews both shorten every stage, so late arrivals must lie
-between 318 and 350 ps, a window of 32 ps. Global routing adds about 10 ps to
-the placement estimate of the same tree (run C2, try D1), so the schedule stage
-aims at 323 ps on the estimate, 10 ps below the middle, and macro clock pins
-10 ps earlier, for their read paths. After detailed routing and extraction the same tree
-came out about 27 ps below the placement estimate and the macro clock pins 25
-to 40 ps below their target (run R5), so the routed tree misses the window on
-its early side, and the target does not yet allow for that.
+between 318 and 350 ps, a window of 32 ps. Up to run R5 the schedule stage
+aimed at 323 ps on the placement estimate, and macro clock pins 10 ps earlier.
+After detailed routing and extraction the registers' median late arrival came
+out at 308 ps, 16 ps below its estimate, and the macro clock pins 32 to 40 ps
+below theirs (run R5), so most sinks missed the window on its early side. From
+run R6 the stage aims at 350 ps on the estimate for registers and macros alike,
+which puts the routed median near the middle of the window, 334 ps.
 
 The budget below gives each level of the distribution its share of the spread,
 as the 5th to 95th percentile of its stage delay at SS late with the derates.

@@ -235,14 +235,18 @@ foreach iterm [$mc_root getITerms] {
   lappend members [list $iterm $x $y]
 }
 
-# Six splits leave about 18 leaf drivers below each last buffer. Quarters
-# below the top levels saved cells but spread the arrivals by 45 ps where a
-# group's four parts lay at unequal distance around the macros.
+# Seven splits leave about 9 leaf drivers below each last buffer. With six
+# (run R5), the last buffers' nets reached leaf drivers up to 35 um away, and
+# the clock gates at their far ends made the late tail of the arrivals; the
+# seventh level also adds the 23 ps of insertion that the routed arrivals of
+# R5 lacked. Quarters below the top levels saved cells but spread the
+# arrivals by 45 ps where a group's four parts lay at unequal distance around
+# the macros.
 if {![info exists tree_splits]} {
-  set tree_splits {1 1 1 1 1 1}
+  set tree_splits {1 1 1 1 1 1 1}
 }
 if {![info exists tree_cells]} {
-  set tree_cells {BUFx24 BUFx16f BUFx16f BUFx16f BUFx12f BUFx12f}
+  set tree_cells {BUFx24 BUFx16f BUFx16f BUFx16f BUFx12f BUFx12f BUFx12f}
 }
 set tree_cells [lmap cell $tree_cells {string cat $cell _ASAP7_75t_ $clock_vt}]
 

@@ -247,6 +247,8 @@ if {[info exists ::env(TPF_ECO_PLACED)]} {
 read_db $build/routed.odb
 set ::clock_tree_built 1
 stage_settings constraints/func.sdc
+source flow/correlation.tcl
+correlate_wire_rc
 set block [ord::get_db_block]
 
 # routed input
@@ -299,9 +301,15 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Delay cells are allowed for hold alone, and the chain links are repaired
-# with scan_en free, as in the repair stage.
-repair_timing -setup -repair_tns 100 -max_passes 4
+# Slew first, on the extracted nets. Changed nets are timed on the placement
+# estimate, which read the worst setup path of run R5 at +0.1 ps where
+# extraction of its route read -80 ps, so setup keeps 10 ps in hand. Delay
+# cells are allowed for hold alone, and the chain links are repaired with
+# scan_en free, as in the repair stage.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 unset_case_analysis [get_ports scan_en]

@@ -47,17 +47,18 @@ $(TPF_BUILD)/cts.odb: $(TPF_BUILD)/placed.odb flow/common.tcl flow/cts.tcl
 $(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/schedule.log flow/schedule.tcl
 
-$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/shift_hold.tcl constraints/shift.sdc
+$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/correlation.tcl constraints/shift.sdc
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/repair.log flow/repair.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/shift_hold.log flow/shift_hold.tcl
 
-$(TPF_BUILD)/grouted.odb: $(TPF_BUILD)/repaired.odb flow/groute.tcl
+$(TPF_BUILD)/grouted.odb: $(TPF_BUILD)/repaired.odb flow/groute.tcl flow/groute_shift.tcl flow/correlation.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/groute.log flow/groute.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/groute_shift.log flow/groute_shift.tcl
 
 $(TPF_BUILD)/routed.odb: $(TPF_BUILD)/grouted.odb flow/droute.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/droute.log flow/droute.tcl
 
-$(TPF_BUILD)/eco.odb: $(TPF_BUILD)/routed.odb flow/eco.tcl
+$(TPF_BUILD)/eco.odb: $(TPF_BUILD)/routed.odb flow/eco.tcl flow/correlation.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/eco.log flow/eco.tcl
 
 $(TPF_BUILD)/final.odb: $(TPF_BUILD)/eco.odb flow/finish.tcl

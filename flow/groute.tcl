@@ -3,6 +3,8 @@ source flow/common.tcl
 read_db $build/repaired.odb
 set ::clock_tree_built 1
 stage_settings constraints/func.sdc
+source flow/correlation.tcl
+correlate_wire_rc
 set block [ord::get_db_block]
 
 # global route
@@ -15,11 +17,14 @@ report_tns
 report_insertion
 
 # repair against global route parasitics, rerouting only what changed
+# Slew and capacitance keep 10% in hand, for the long nets whose extracted
+# slew read up to 1.18 times the estimate in run R5 even where the wire RC
+# correlation (flow/correlation.tcl) holds on the median; setup keeps 10 ps.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 unset_case_analysis [get_ports scan_en]

@@ -5,6 +5,8 @@ read_db $build/schedule.odb
 # the constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 stage_settings constraints/func.sdc
+source flow/correlation.tcl
+correlate_wire_rc
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -19,12 +19,16 @@ proc pin_name {iterm} {
 
 # targets
 # The window of 270 to 350 ps holds at every sink with the derates. Early
-# arrival comes to about 0.855 of late in this tree, so late arrivals must lie
-# between 316 and 350 ps. Routed clock wire adds about 10 ps to the
-# placement estimate, so the tree aims 10 ps below the middle of that range.
-# Macro clock pins aim 10 ps earlier, for their read paths.
-set register_target 323.0
-set macro_target 313.0
+# arrival comes to about 0.85 of late in this tree, so late arrivals must lie
+# between 318 and 350 ps. Routed clock wire is faster than the placement
+# estimate that this stage times with: in run R5 the registers' median late
+# arrival was 308 ps after routing against 324 ps here, and the macro clock
+# pins came 32 to 40 ps before their estimate (scripts/check_clocks.tcl). The
+# register target puts the routed median near the middle of the window, 334
+# ps late. The macro feeds land 10 to 20 ps after their plan on this estimate
+# (run R6), so the macros take the same target.
+set register_target 350.0
+set macro_target 350.0
 
 proc output_of {inst} {
   return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
@@ -266,6 +270,17 @@ set buffers [lmap inst $leaf_drivers {expr {[string match ICG* [[$inst getMaster
 set changed [trim $gates $gate_sizes $register_target 70.0 4]
 incr changed [trim $buffers $leaf_sizes $register_target 70.0 5]
 puts [format "leaf drivers: %d, %d resized" [llength $leaf_drivers] $changed]
+# leaf drivers whose loads miss the target by more than 12 ps, for the record
+foreach inst $leaf_drivers {
+  set timing [load_timing $inst]
+  if {![llength $timing]} continue
+  lassign $timing mean slew
+  if {abs($mean - $register_target) > 12.0} {
+    set loads [llength [lmap iterm [[[$inst findITerm [output_of $inst]] getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    puts [format "leaf off target: %s %s input %.1f ps, loads %d at %.1f ps, slew %.1f ps" [$inst getName] \
+      [[$inst getMaster] getName] [arrival [$inst getName]/[input_of $inst]] $loads $mean $slew]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 set means [lmap inst $leaf_drivers {lindex [load_timing $inst] 0}]

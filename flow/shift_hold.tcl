@@ -3,6 +3,8 @@ source flow/common.tcl
 read_db $build/repaired.odb
 set ::clock_tree_built 1
 stage_settings constraints/shift.sdc
+source flow/correlation.tcl
+correlate_wire_rc
 
 # shift hold at both corners
 # scan_en is freed and timed as an input, as in the scan stage, because the
