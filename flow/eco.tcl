@@ -300,16 +300,46 @@ foreach net [$block getNets] {
     [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
+# clk_mc insertion
+# The routed clk_mc tree of run R6 came out 33 ps below the placement estimate
+# that the schedule stage aimed with (16 ps in R5, with one level less), so
+# 3,914 sinks lay early, 254 to 270 ps, while the latest sink took 345 ps
+# (scripts/check_clocks.tcl on this stage's extraction). A buffer of the
+# trunk's size after the trunk buffer, driving the trunk wire, adds about
+# 12 ps to every clk_mc sink, macros included; the two nets it touches are
+# routed again below.
+set trunk [$block findInst clk_mc_trunk]
+set trunk_net [[$trunk findITerm Y] getNet]
+set delay [odb::dbInst_create $block [$trunk getMaster] clk_mc_trunk_delay]
+set delay_net [odb::dbNet_create $block clk_mc_trunk_delay]
+$delay_net setSigType CLOCK
+[$trunk findITerm Y] disconnect
+[$trunk findITerm Y] connect $delay_net
+[$delay findITerm A] connect $delay_net
+[$delay findITerm Y] connect $trunk_net
+lassign [$trunk getLocation] x y
+$delay setLocation $x [expr {$y + 1080}]
+$delay setPlacementStatus PLACED
+global_connect
+estimate_parasitics -placement
+foreach corner $::corners {
+  read_spef -corner $corner $build/routed.spef
+}
+puts "clk_mc trunk delay buffer [[$delay getMaster] getName] added after clk_mc_trunk"
+report_slack
+
 # repair
 # Slew first, on the extracted nets. Changed nets are timed on the placement
 # estimate, which read the worst setup path of run R5 at +0.1 ps where
-# extraction of its route read -80 ps, so setup keeps 10 ps in hand. Delay
+# extraction of its route read -80 ps: a resized driver of a long net loses
+# the net's extracted delay and gets its shorter estimate. Setup therefore
+# keeps 30 ps in hand, on the worst fifth of the violating endpoints. Delay
 # cells are allowed for hold alone, and the chain links are repaired with
 # scan_en free, as in the repair stage.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
+repair_timing -setup -setup_margin 30 -repair_tns 20 -max_passes 4
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 unset_case_analysis [get_ports scan_en]
