@@ -235,11 +235,11 @@ typical only, so every power and drop figure is an estimate.
 Figures of the last run
 -----------------------
 
-The figures below come from run R5, the release build, from its recorded
+The figures below come from run R6, the release build, from its recorded
 sign-off run and from the project's own checks and ``make check-views`` on its
-database. R5 is not signed off.
+database. R6 is not signed off.
 
-.. list-table:: Mean clock arrival at the port registers, sign-off run of R5
+.. list-table:: Mean clock arrival at the port registers, sign-off run of R6
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -248,31 +248,31 @@ database. R5 is not signed off.
      - TT (ps)
      - FF (ps)
    * - clk_mc
-     - 287.3
-     - 229.4
-     - 198.7
+     - 318.0
+     - 251.1
+     - 215.2
    * - clk_mesh
-     - 132.0
-     - 98.4
-     - 80.3
+     - 132.1
+     - 98.5
+     - 80.4
    * - clk_fab
-     - 157.8
-     - 120.2
-     - 100.1
+     - 155.2
+     - 118.3
+     - 98.6
    * - scan_clk, shift
-     - 431.2
-     - 344.6
-     - 298.9
+     - 463.4
+     - 368.1
+     - 317.4
 
 Every port budget counts from these arrivals, which include the BUFx2 cell
 that drives each clock port in the sign-off run. At SS with the derates the
-clk_mc sinks lie from 237 ps early to 356 ps late (scripts/check_clocks.tcl),
-and 11,110 of 12,584 lie outside the window of 270 to 350 ps, nearly all below
-it. clk_mesh lies from 105 to 152 ps and clk_fab from 127 to 181 ps. The port
-registers of each domain lie within 33 ps (clk_mc), 14 ps (clk_mesh) and 25 ps
+clk_mc sinks lie from 276 ps early to 370 ps late (scripts/check_clocks.tcl),
+and 905 of 12,584 lie outside the window of 270 to 350 ps, all above it.
+clk_mesh lies from 105 to 151 ps and clk_fab from 124 to 181 ps. The port
+registers of each domain lie within 37 ps (clk_mc), 14 ps (clk_mesh) and 27 ps
 (clk_fab) of each other.
 
-.. list-table:: Scan chains, views of R5
+.. list-table:: Scan chains, views of R6
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -293,7 +293,7 @@ registers of each domain lie within 33 ps (clk_mc), 14 ps (clk_mesh) and 25 ps
      - 737
      - inverted
 
-.. list-table:: Power and static drop at SS, sign-off run of R5
+.. list-table:: Power and static drop at SS, sign-off run of R6
    :header-rows: 1
    :widths: 50 25 25
 
@@ -301,8 +301,8 @@ registers of each domain lie within 33 ps (clk_mc), 14 ps (clk_mesh) and 25 ps
      - One instance
      - Twelve instances
    * - workload power, all
-     - 49.3 mW
-     - 591 mW
+     - 49.7 mW
+     - 596 mW
    * - of which macros, as the power analysis counts them
      - 36.2 mW
      - 435 mW
@@ -316,7 +316,7 @@ registers of each domain lie within 33 ps (clk_mc), 14 ps (clk_mesh) and 25 ps
 Both drops peak at the replay buffer in the middle of the core. The drop of
 the processor's own grid and package adds to the block's.
 
-.. list-table:: View checks on R5
+.. list-table:: View checks on R6
    :header-rows: 1
    :widths: 14 14 72
 
@@ -329,14 +329,15 @@ the processor's own grid and package adds to the block's.
        obstructions of M1 to M7 agree with the GDS
    * - Liberty
      - fail
-     - 5,014 items at SS and 4,986 at FF lie outside the tolerance, with the
-       model's port slacks larger than flat, as on R3 (inputs, output hold and
+     - 5,014 items at SS and 4,964 at FF lie outside the tolerance, with the
+       model's port slacks larger than flat, as on R3 and R5 (inputs, output hold and
        the reset bounds that ignore clock latency)
    * - SDC
      - fail
      - The functional views give the sign-off run's worst setup and hold
-       slacks at SS and FF within 1 ps. The shift views differ by 3.7 ps
-       (hold at SS), 1.5 ps (setup at FF) and 2.4 ps (hold at FF), because
+       slacks at SS and FF within 1 ps. The shift views differ by 3.1 ps
+       (setup at SS), 3.5 ps (hold at SS), 1.5 ps (setup at FF) and 1.9 ps
+       (hold at FF), because
        each reader picks its own reference register near the mean scan_clk
        arrival.
 
@@ -347,30 +348,28 @@ The block is not signed off. The open items of the sign-off run stand in
 ``signoff/pending``, and the weaknesses of the design in
 :doc:`design_review`, section Weaknesses found while building.
 
-.. list-table:: Open items of R5
+.. list-table:: Open items of R6
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
    * - setup
-     - Setup misses by 80 ps at SS in func on 53 endpoints, all on the long
+     - Setup misses by 33 ps at SS in func on 33 endpoints, all on the long
        paths from u_cache to u_replay inside the block. The block then runs
-       at about 750 MHz at SS, and at 800 MHz at typical corners only with
+       at about 780 MHz at SS, and at 800 MHz at typical corners only with
        that risk.
    * - shift hold
-     - Hold misses by 8 ps at SS and 14 ps at FF from the ``mc_dq_level``
-       ports into D pins, and output hold on ``mesh_miss_ready`` by 24 ps at
-       FF, all in shift. A tester that holds its inputs 25 ps past the
-       scan_clk edge meets them.
-   * - slew
-     - 527 pins exceed the 320 ps slew limit at SS, worst 412 ps, on
-       functional nets inside the block.
+     - Hold misses by 5 ps at SS, 7 ps at TT and 14 ps at FF from
+       ``mc_rd_valid`` into D pins, and output hold on ``mesh_miss_ready`` by
+       22 ps at FF, all in shift. A tester that holds its inputs 25 ps past
+       the scan_clk edge, and strobes ``mesh_miss_ready`` no earlier than
+       25 ps after it, meets them.
    * - insertion window
-     - 11,110 of 12,584 clk_mc sinks lie outside 270 to 350 ps at SS, nearly
-       all early (250 to 270 ps), and the macro clock pins arrive 25 to 40 ps
-       before their planned latency. The controller must balance against the
-       measured mean arrival at the port registers, not against the window.
+     - 905 of 12,584 clk_mc sinks lie after 350 ps at SS, up to 370 ps, and
+       seven of the eight macro clock pins 2 to 13 ps after it. The
+       controller must balance against the measured mean arrival at the port
+       registers, not against the window.
    * - timing model
      - The Liberty model is optimistic at the ports against the flat timing,
        so the top level must be signed off with the flat netlist, the SPEF and

@@ -1142,6 +1142,11 @@ the placement estimate.
      - 33
      - against a window of 32
 
+The levels and the measured column are those of six halvings (try D5); the
+seven halvings that the flow builds from run R6 have not been measured level
+by level. After routing, R6's late arrivals spread from 319 to 370 ps at SS
+(scripts/check_clocks.tcl), 51 ps against the window's 32.
+
 The measured spread misses the budget at the three lowest levels, where sizing
 alone cannot make up for a leaf driver that lies far from its last buffer or
 drives only a few registers, so the window is not met at every sink.

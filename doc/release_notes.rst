@@ -4,33 +4,32 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block as built by run R5 from the RTL frozen at a712f04.
-It is the first build of the whole flow from a clean checkout with every
-hand-off view, and it is not signed off. The views are committed in
-``views/``, and ``views/MANIFEST`` gives the size and SHA-256 of the GDS and
-the netlist, which are not committed, and the commit that built them.
+Release 1.0 is the block as built by run R6 from the RTL frozen at a712f04.
+It is not signed off. The views are committed in ``views/``, and
+``views/MANIFEST`` gives the size and SHA-256 of the GDS and the netlist,
+which are not committed, and the commit that built them (990e9b9).
 
-The build ran on a clean checkout of the repository into an empty build
-folder: ``make route`` (synthesis to detailed routing, 77 minutes on 8
-threads with the views), the ECO stage (48 minutes on 4 threads), ``make
-finish views``, ``make release-views``, and then a recorded sign-off run,
-the release run with ``--release`` and ``make own-checks``. The ECO stage was
-run beside the first build and joined the chain afterwards, so the build's
-steps were started one by one rather than by a single ``make signoff``.
+R6 starts from R5's placed database: synthesis, floorplan, grid, scan and
+placement as built from a clean checkout at flow commit 357681b, whose files
+up to placement have not changed since. The clock tree, schedule, repair,
+global and detailed routing, ECO and finish stages then ran one by one at flow
+commits 4845788 and 990e9b9 (about 3 hours with the tries of the schedule
+stage), followed by ``make views``, ``make release-views``, a recorded
+sign-off run, the release run with ``--release`` and ``make own-checks``. The
+clock tree and schedule stages ran on 4 threads, the later stages on 8. No
+single ``make signoff`` from a clean checkout has built this release.
 
 Verdict
 ~~~~~~~
 
-The recorded sign-off run of R5 (``--record``) ends SIGNOFF OPEN: 26 checks
-pass, and slack and electrical are open and listed in ``signoff/pending``. The
-release run on the same build (``--release``) ends SIGNOFF FAIL with 27 checks
-passed, because the release bars allow no open item, and the same two checks,
-slack and electrical, fail there. The own checks pass for the floorplan, scan
-shift, four-state reset, port-register skew, hold cells and SLVT share, and
-fail for the clk_mc window, the skew schedule and the Liberty and shift SDC
-views.
+The recorded sign-off run of R6 (``--record``) ends SIGNOFF OPEN: 27 checks
+pass, and slack is open and listed in ``signoff/pending``. The release run on
+the same build (``--release``) ends SIGNOFF FAIL with 28 checks passed,
+because the release bars allow no open item, and slack fails there. The own checks pass for the floorplan, scan shift,
+four-state reset, port-register skew, hold cells and SLVT share, and fail for
+the clk_mc window, the skew schedule and the Liberty and shift SDC views.
 
-.. list-table:: Figures of the release build, run R5
+.. list-table:: Figures of the release build, run R6
    :header-rows: 1
    :widths: 40 30 30
 
@@ -39,31 +38,31 @@ views.
      - Measured
    * - setup slack, SS, func
      - at least 0
-     - -80 ps, 53 endpoints
+     - -33 ps, 33 endpoints
    * - setup slack, shift
      - at least 0
-     - +696 ps at SS
+     - +691 ps at SS
    * - hold slack, func, SS and FF
      - at least 0
-     - +10.9 ps and +3.1 ps
+     - +13.6 ps and +3.0 ps
    * - hold slack, shift, SS and FF
      - at least 0
-     - -8.0 ps and -24.2 ps (output hold)
+     - -5.4 ps and -22.1 ps (output hold)
    * - clk_mc insertion
      - 270 to 350 ps at every sink
-     - 11,110 of 12,584 sinks outside
+     - 905 of 12,584 sinks outside, late
    * - clk_mesh insertion
      - at most 350 ps
-     - 105 to 152 ps
+     - 105 to 151 ps
    * - port-register skew
      - at most 80 ps
-     - 33, 14 and 25 ps
+     - 37, 14 and 27 ps
    * - clock pin slew at TT
      - at most 60 ps
-     - 55 ps
+     - 55.5 ps
    * - slew
      - at most 320 ps
-     - 527 pins over at SS
+     - none over, worst 306 ps at SS
    * - static IR drop
      - at most 2% per rail
      - 0.86% VDD, 1.09% VSS
@@ -72,7 +71,7 @@ views.
      - 0 markers, LVS clean
    * - hold cells, SLVT share
      - under 8%, at most 28%
-     - 1.87%, 9.48%
+     - 2.30%, 9.88%
    * - die area
      - 39,980 to 40,000 um²
      - 39,991 um²
@@ -84,7 +83,7 @@ views.
      - 99.2% and 98.1%
    * - power at SS, workload
      - none
-     - 49.3 mW
+     - 49.7 mW
 
 Changes since the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,6 +119,16 @@ Changes since the first full pass
    * - ECO
      - The ECO stage keeps routed wires across extraction, routes only the
        changed nets, checks every net's connectivity and feeds finish.
+   * - correlation (R6)
+     - The estimates from the repair stage on take the wire RC that the
+       extraction of R5 measured (resistance times 1.15, capacitance times
+       1.05), global route repairs slew with 10% margin, and shift hold is
+       repaired on global route parasitics. Setup after the ECO rose from
+       -80 ps to -33 ps, and slew over the limit fell from 527 pins to none.
+   * - clock tree (R6)
+     - Seven halvings in place of six, the schedule aimed at 350 ps, and a
+       trunk delay buffer in the ECO stage: clk_mc sinks outside the window
+       fell from 11,110 to 905, now late.
    * - hand-off
      - The skew schedule lists deliberate offsets and the macro clock pins,
        and summarizes balancing by level. The LEF, Liberty and SDC views are
@@ -132,15 +141,16 @@ Open items
 Every item below stands in ``signoff/pending`` with its cause, and
 :doc:`handoff`, section Known limitations, gives its effect on integration.
 
-* Setup misses by 80 ps at SS in func on the long paths from u_cache to
-  u_replay. Extraction reads these nets about 80 ps slower than global
-  routing, and the ECO round recovered 6 ps.
-* Shift hold misses by 8 ps at SS and 14 ps at FF at the ``mc_dq_level``
-  ports, and output hold on ``mesh_miss_ready`` by 24 ps at FF.
-* 527 pins exceed the slew limit at SS on functional nets.
-* 11,110 of 12,584 clk_mc sinks lie outside the insertion window, nearly all
-  early, because routed clock wire is about 27 ps faster than the estimate that
-  the schedule aims with, and the macro clock pins arrive 25 to 40 ps before
-  their planned latency.
+* Setup misses by 33 ps at SS in func on 33 endpoints from u_cache to
+  u_replay. The ECO stage times a resized driver of a long net on its
+  placement estimate, which is shorter than the routed wire.
+* Shift hold misses by 5 ps at SS, 7 ps at TT and 14 ps at FF from
+  ``mc_rd_valid``, and output hold on ``mesh_miss_ready`` by 22 ps at FF. That
+  output's shift budget counts from the mean scan_clk arrival, about 300 ps
+  after its own launch through the clk_mesh tree, which its functional output
+  budget cannot absorb as constrained.
+* 905 of 12,584 clk_mc sinks and seven of the eight macro clock pins lie after
+  350 ps, up to 370 ps: the ECO's trunk delay buffer added 24 ps where 12 ps
+  were planned.
 * The Liberty models are optimistic at the ports, and the shift SDC views
-  differ slightly from sign-off (``make check-views``).
+  differ from sign-off by 1.5 to 3.5 ps (``make check-views``).

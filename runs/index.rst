@@ -83,9 +83,19 @@ cells and macros.
      - none
      - 0 router, 0 deck
      - 20,918
+   * - R6
+     - R5's placement, clock tree to ECO again
+     - GDS, whole sign-off and release run
+     - -33
+     - -0.50
+     - met func, -22 shift
+     - none
+     - 0 router, 0 deck
+     - 21,025
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
 :doc:`r1_route` (R1 and R2 were stopped, R3 routed), :doc:`signoff_run` and
 :doc:`c2_clock_distribution` (the clk_mc distribution by script, seven tries on
-the R3 placement) and :doc:`r4_r5_release` (the release build).
+the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
+closure round that made the release).
