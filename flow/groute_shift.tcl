@@ -22,10 +22,13 @@ correlate_wire_rc
 # The functional repair of the global route stage resizes cells on paths that
 # shift also times from and to the ports, and in run R5 shift hold after
 # routing read -14 ps at FF from mc_dq_level into D pins and -24 ps at the
-# output mesh_miss_ready, where the placement stage had left +1.6 ps. The
-# functional ports' hold budgets are taken 15 ps tighter here than sign-off
-# takes them, a margin for the change from global route to extraction, and
-# scan_en is freed and timed as an input as in flow/shift_hold.tcl.
+# output mesh_miss_ready, where the placement stage had left +1.6 ps. In run
+# R6 this stage repaired hold against budgets 15 ps tighter than sign-off's
+# to +3 ps, and extraction of the routed database, before the ECO stage,
+# read -3.0 ps at FF from mc_rd_valid into u_scheduler/return_valid: 21 ps
+# were lost from the global route to extraction. The functional inputs'
+# and outputs' hold budgets are therefore taken 30 ps tighter here. scan_en is freed and
+# timed as an input as in flow/shift_hold.tcl.
 set reference [lindex [array get ::clock_arrival::chosen scan_clk,*] 1]
 if {$reference eq ""} {
   error "no reference pin of scan_clk from constraints/shift.sdc"
@@ -38,12 +41,14 @@ foreach port [all_inputs] {
 }
 set outputs {}
 foreach port [all_outputs] {
-  if {[string match scan_out* [get_name $port]]} continue
+  if {[string match scan_out* [get_name $port]] || [get_name $port] eq "mesh_miss_ready"} continue
   lappend outputs $port
 }
-puts "shift hold budgets tightened by 15 ps at [llength $inputs] inputs and [llength $outputs] outputs"
-set_input_delay -clock scan_clk -reference_pin $reference -min -15 $inputs
-set_output_delay -clock scan_clk -reference_pin $reference -min -15 $outputs
+puts "shift hold budgets tightened by 30 ps at [llength $inputs] inputs and [llength $outputs] outputs"
+set_input_delay -clock scan_clk -reference_pin $reference -min -30 $inputs
+set_output_delay -clock scan_clk -reference_pin $reference -min -30 $outputs
+# mesh_miss_ready counts from the scan_clk pin, as in constraints/shift.sdc
+set_output_delay -clock scan_clk -min -30 [get_ports mesh_miss_ready]
 unset_case_analysis [get_ports scan_en]
 set_input_delay 4000 -clock scan_clk [get_ports scan_en]
 

@@ -167,6 +167,7 @@ foreach clock {clk_mc clk_mesh clk_fab} {
 
 # balancing cells by level
 set summary [dict create]
+set trimmed [dict create]
 set offset_buffers [dict create]
 dict for {name entry} $tree {
   lassign $entry clock master input_pin raw
@@ -203,6 +204,9 @@ dict for {name entry} $tree {
     set late [ps [get_property $pin arrival_max_rise]]
   }
   dict lappend summary [list $clock $level] [list $early $late]
+  if {[property [$block findInst $raw] tpf_trim] ne ""} {
+    dict incr trimmed [list $clock $level]
+  }
 }
 
 # offset sinks
@@ -322,12 +326,14 @@ puts $file "-------------"
 puts $file ""
 puts $file "Every sink without an offset buffer is balanced to the common target of its"
 puts $file "clock by the tree itself. The cells of the tree are counted by level, with the"
-puts $file "range of the clock arrival at their clock inputs."
+puts $file "range of the clock arrival at their clock inputs. The ECO stage trims the"
+puts $file "routed clk_mc tree toward the window on its extraction, by smaller sizes and"
+puts $file "LVT twins of the cells that the last column counts."
 puts $file ""
 puts $file ".. list-table:: Balancing cells"
 puts $file "   :header-rows: 1"
 puts $file ""
-foreach heading {Clock Level Cells "Earliest (ps)" "Latest (ps)"} {
+foreach heading {Clock Level Cells "Earliest (ps)" "Latest (ps)" "Trimmed after routing"} {
   puts $file "   [expr {$heading eq "Clock" ? "* -" : "  -"}] $heading"
 }
 set order [concat [lmap row $levels {lindex $row 0}] other]
@@ -340,6 +346,7 @@ foreach clock {clk_mc clk_mesh clk_fab} {
     puts $file "     - [llength $pairs]"
     puts $file "     - [range $pairs 0]"
     puts $file "     - [range $pairs 1]"
+    puts $file "     - [expr {[dict exists $trimmed [list $clock $level]] ? [dict get $trimmed [list $clock $level]] : 0}]"
   }
 }
 puts $file ""
