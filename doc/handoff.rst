@@ -169,6 +169,11 @@ clock-to-output table also serves hold, so the model is optimistic there.
      - scan_clk
      - west
      - 4 ns input and output, in shift
+   * - every other functional port, in shift
+     - scan_clk
+     - its own edge
+     - 4 ns input and output, from the mean scan_clk arrival;
+       ``mesh_miss_ready`` from the scan_clk pin
 
 Resets
 ------
@@ -211,7 +216,12 @@ scan_clk at 100 MHz. In functional mode both are tied low. Chain i runs from
 clk_mesh flops and chain 7 clk_fab flops, and no chain crosses a clock domain.
 The scan flops drive the chain from QN, so every bit is inverted once per
 flop. Each chain ends in a lockup latch on its last flop's clock, so
-``scan_out`` changes after the falling edge of scan_clk. ``tpf_scan_chains.txt`` lists each chain with its clock, length and
+``scan_out`` changes after the falling edge of scan_clk. In shift the tester
+drives and strobes the functional ports on scan_clk too, with the 4 ns budget
+of the scan ports, counted from the mean scan_clk arrival at the registers,
+except ``mesh_miss_ready``: its register lies on the clk_mesh tree, which
+scan_clk reaches about 300 ps before that mean, so it is strobed against the
+scan_clk pin (constraints/shift.sdc). ``tpf_scan_chains.txt`` lists each chain with its clock, length and
 polarity, and then its flops in order from ``scan_in``, each with the polarity
 of its bit as seen at ``scan_in``. The file is traced from the routed
 database when the views are written, and the views fail when a chain forks,

@@ -1149,7 +1149,18 @@ by level. After routing, R6's late arrivals spread from 319 to 370 ps at SS
 
 The measured spread misses the budget at the three lowest levels, where sizing
 alone cannot make up for a leaf driver that lies far from its last buffer or
-drives only a few registers, so the window is not met at every sink.
+drives only a few registers, so the window is not met at every sink on the
+placement estimate.
+
+From run R7 the ECO stage trims the routed tree on its own extraction
+(flow/eco.tcl). A trim moves no cell and adds no net. Each leaf driver may
+take up to four sizes less and its LVT twin, and the buffers up to four levels
+above the leaf drivers their LVT twins, which have the same pin shapes and so
+keep their wires. The choice, made at SS with the derates in a session of its
+own, leaves the fewest sinks outside 270 to 350 ps with at most 3 ps of margin
+kept to either edge where it can, and keeps clock pin slew at SS within 60 ps
+or what it was. The trim can only delay a sink, so it brings early sinks into
+the window and leaves a late sink as routed.
 
 doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
 clock pins with their planned and measured latency, and summarizes the
