@@ -245,11 +245,11 @@ typical only, so every power and drop figure is an estimate.
 Figures of the last run
 -----------------------
 
-The figures below come from run R6, the release build, from its recorded
+The figures below come from run R7, the release build, from its recorded
 sign-off run and from the project's own checks and ``make check-views`` on its
-database. R6 is not signed off.
+database. R7 is not signed off.
 
-.. list-table:: Mean clock arrival at the port registers, sign-off run of R6
+.. list-table:: Mean clock arrival at the port registers, sign-off run of R7
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -258,31 +258,31 @@ database. R6 is not signed off.
      - TT (ps)
      - FF (ps)
    * - clk_mc
-     - 318.0
-     - 251.1
-     - 215.2
+     - 304.7
+     - 238.4
+     - 202.8
    * - clk_mesh
-     - 132.1
-     - 98.5
-     - 80.4
-   * - clk_fab
-     - 155.2
-     - 118.3
+     - 132.3
      - 98.6
+     - 80.5
+   * - clk_fab
+     - 156.7
+     - 119.4
+     - 99.4
    * - scan_clk, shift
-     - 463.4
-     - 368.1
-     - 317.4
+     - 447.3
+     - 353.0
+     - 302.8
 
 Every port budget counts from these arrivals, which include the BUFx2 cell
 that drives each clock port in the sign-off run. At SS with the derates the
-clk_mc sinks lie from 276 ps early to 370 ps late (scripts/check_clocks.tcl),
-and 905 of 12,584 lie outside the window of 270 to 350 ps, all above it.
-clk_mesh lies from 105 to 151 ps and clk_fab from 124 to 181 ps. The port
-registers of each domain lie within 37 ps (clk_mc), 14 ps (clk_mesh) and 27 ps
-(clk_fab) of each other.
+clk_mc sinks lie from 271.4 ps early to 350.6 ps late
+(scripts/check_clocks.tcl), and 7 of 12,584 lie outside the window of 270 to
+350 ps, all above it by up to 0.6 ps. clk_mesh lies from 105 to 152 ps and
+clk_fab from 125 to 183 ps. The port registers of each domain lie within 29.5
+ps (clk_mc), 14.6 ps (clk_mesh) and 26.0 ps (clk_fab) of each other.
 
-.. list-table:: Scan chains, views of R6
+.. list-table:: Scan chains, views of R7
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -303,7 +303,7 @@ registers of each domain lie within 37 ps (clk_mc), 14 ps (clk_mesh) and 27 ps
      - 737
      - inverted
 
-.. list-table:: Power and static drop at SS, sign-off run of R6
+.. list-table:: Power and static drop at SS, sign-off run of R7
    :header-rows: 1
    :widths: 50 25 25
 
@@ -311,8 +311,8 @@ registers of each domain lie within 37 ps (clk_mc), 14 ps (clk_mesh) and 27 ps
      - One instance
      - Twelve instances
    * - workload power, all
-     - 49.7 mW
-     - 596 mW
+     - 49.3 mW
+     - 591 mW
    * - of which macros, as the power analysis counts them
      - 36.2 mW
      - 435 mW
@@ -326,7 +326,7 @@ registers of each domain lie within 37 ps (clk_mc), 14 ps (clk_mesh) and 27 ps
 Both drops peak at the replay buffer in the middle of the core. The drop of
 the processor's own grid and package adds to the block's.
 
-.. list-table:: View checks on R6
+.. list-table:: View checks on R7
    :header-rows: 1
    :widths: 14 14 72
 
@@ -345,8 +345,8 @@ the processor's own grid and package adds to the block's.
    * - SDC
      - fail
      - The functional views give the sign-off run's worst setup and hold
-       slacks at SS and FF within 1 ps. The shift views differ by 3.1 ps
-       (setup at SS), 3.5 ps (hold at SS), 1.5 ps (setup at FF) and 1.9 ps
+       slacks at SS and FF within 1 ps. The shift views differ by 0.9 ps
+       (setup at SS), 8.7 ps (hold at SS), 1.1 ps (setup at FF) and 3.2 ps
        (hold at FF), because
        each reader picks its own reference register near the mean scan_clk
        arrival.
@@ -358,26 +358,18 @@ The block is not signed off. The open items of the sign-off run stand in
 ``signoff/pending``, and the weaknesses of the design in
 :doc:`design_review`, section Weaknesses found while building.
 
-.. list-table:: Open items of R6
+.. list-table:: Open items of R7
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
    * - setup
-     - Setup misses by 33 ps at SS in func on 33 endpoints, all on the long
+     - Setup misses by 12 ps at SS in func on 17 endpoints, all on the long
        paths from u_cache to u_replay inside the block. The block then runs
-       at about 780 MHz at SS, and at 800 MHz at typical corners only with
-       that risk.
-   * - shift hold
-     - Hold misses by 5 ps at SS, 7 ps at TT and 14 ps at FF from
-       ``mc_rd_valid`` into D pins, and output hold on ``mesh_miss_ready`` by
-       22 ps at FF, all in shift. A tester that holds its inputs 25 ps past
-       the scan_clk edge, and strobes ``mesh_miss_ready`` no earlier than
-       25 ps after it, meets them.
+       at about 790 MHz at SS; at TT it meets 800 MHz with 189 ps to spare.
    * - insertion window
-     - 905 of 12,584 clk_mc sinks lie after 350 ps at SS, up to 370 ps, and
-       seven of the eight macro clock pins 2 to 13 ps after it. The
+     - 7 of 12,584 clk_mc sinks lie after 350 ps at SS, up to 350.6 ps. The
        controller must balance against the measured mean arrival at the port
        registers, not against the window.
    * - timing model

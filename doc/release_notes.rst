@@ -4,32 +4,31 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block as built by run R6 from the RTL frozen at a712f04.
+Release 1.0 is the block as built by run R7 from the RTL frozen at a712f04.
 It is not signed off. The views are committed in ``views/``, and
 ``views/MANIFEST`` gives the size and SHA-256 of the GDS and the netlist,
-which are not committed, and the commit that built them (990e9b9).
+which are not committed, and the commit that built them (862aacd).
 
-R6 starts from R5's placed database: synthesis, floorplan, grid, scan and
-placement as built from a clean checkout at flow commit 357681b, whose files
-up to placement have not changed since. The clock tree, schedule, repair,
-global and detailed routing, ECO and finish stages then ran one by one at flow
-commits 4845788 and 990e9b9 (about 3 hours with the tries of the schedule
-stage), followed by ``make views``, ``make release-views``, a recorded
-sign-off run, the release run with ``--release`` and ``make own-checks``. The
-clock tree and schedule stages ran on 4 threads, the later stages on 8. No
-single ``make signoff`` from a clean checkout has built this release.
+R7 is one ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+862aacd from an empty build folder, on the flow's 8 threads: 2 hours 13
+minutes to the views and 3 hours 15 minutes (11,705 s) with the sign-off run
+and the own checks. Its views were then committed (3df40c1) with
+``runs/signoff.csv`` (112753a), and the release run judged the same build.
 
 Verdict
 ~~~~~~~
 
-The recorded sign-off run of R6 (``--record``) ends SIGNOFF OPEN: 27 checks
-pass, and slack is open and listed in ``signoff/pending``. The release run on
-the same build (``--release``) ends SIGNOFF FAIL with 28 checks passed,
-because the release bars allow no open item, and slack fails there. The own checks pass for the floorplan, scan shift,
-four-state reset, port-register skew, hold cells and SLVT share, and fail for
-the clk_mc window, the skew schedule and the Liberty and shift SDC views.
+The recorded sign-off run of R7 ends SIGNOFF FAIL: 26 checks pass, slack is
+open and listed in ``signoff/pending``, and rebuilt failed because the
+committed views were still R6's. The release run on the same build
+(``--release``, with R7's views committed) ends SIGNOFF FAIL with 28 checks
+passed, rebuilt and record among them, and slack failed, because the release
+bars allow no open item. The own checks pass for the floorplan, scan shift,
+four-state reset, port-register skew, hold cells and SLVT share, the skew
+schedule and the LEF, and fail for the clk_mc window (7 sinks) and the
+Liberty and shift SDC views.
 
-.. list-table:: Figures of the release build, run R6
+.. list-table:: Figures of the release build, run R7
    :header-rows: 1
    :widths: 40 30 30
 
@@ -38,31 +37,34 @@ the clk_mc window, the skew schedule and the Liberty and shift SDC views.
      - Measured
    * - setup slack, SS, func
      - at least 0
-     - -33 ps, 33 endpoints
+     - -12.1 ps, 17 endpoints, -0.10 ns
    * - setup slack, shift
      - at least 0
-     - +691 ps at SS
+     - +684.6 ps at SS
    * - hold slack, func, SS and FF
      - at least 0
-     - +13.6 ps and +3.0 ps
+     - +8.8 ps and +2.7 ps
    * - hold slack, shift, SS and FF
      - at least 0
-     - -5.4 ps and -22.1 ps (output hold)
+     - +8.8 ps and +2.2 ps
    * - clk_mc insertion
      - 270 to 350 ps at every sink
-     - 905 of 12,584 sinks outside, late
+     - 7 of 12,584 sinks outside, late by up to 0.6 ps
+   * - macro clock pins
+     - inside the window
+     - 333.8 to 346.0 ps
    * - clk_mesh insertion
      - at most 350 ps
-     - 105 to 151 ps
+     - 105.0 to 152.3 ps
    * - port-register skew
      - at most 80 ps
-     - 37, 14 and 27 ps
+     - 29.5, 14.6 and 26.0 ps
    * - clock pin slew at TT
      - at most 60 ps
-     - 55.5 ps
+     - 54.8 ps
    * - slew
      - at most 320 ps
-     - none over, worst 306 ps at SS
+     - none over, worst 315.4 ps at FF
    * - static IR drop
      - at most 2% per rail
      - 0.86% VDD, 1.09% VSS
@@ -71,7 +73,7 @@ the clk_mc window, the skew schedule and the Liberty and shift SDC views.
      - 0 markers, LVS clean
    * - hold cells, SLVT share
      - under 8%, at most 28%
-     - 2.30%, 9.88%
+     - 2.66%, 9.17%
    * - die area
      - 39,980 to 40,000 um²
      - 39,991 um²
@@ -83,7 +85,7 @@ the clk_mc window, the skew schedule and the Liberty and shift SDC views.
      - 99.2% and 98.1%
    * - power at SS, workload
      - none
-     - 49.7 mW
+     - 49.3 mW
 
 Changes since the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,6 +131,14 @@ Changes since the first full pass
      - Seven halvings in place of six, the schedule aimed at 350 ps, and a
        trunk delay buffer in the ECO stage: clk_mc sinks outside the window
        fell from 11,110 to 905, now late.
+   * - ECO and clocks (R7)
+     - The ECO stage runs a shift session (extraction, a trim of the routed
+       clk_mc tree by smaller sizes and LVT twins, shift hold repair) and a
+       functional session (setup sizing in rounds timed on the extraction,
+       then slew, setup and hold repair). The trunk delay buffer is gone, and
+       mesh_miss_ready is strobed against the scan_clk pin in shift. Setup
+       rose from -33 ps to -12 ps, shift hold is met, and clk_mc sinks outside
+       the window fell from 905 to 7.
    * - hand-off
      - The skew schedule lists deliberate offsets and the macro clock pins,
        and summarizes balancing by level. The LEF, Liberty and SDC views are
@@ -141,16 +151,10 @@ Open items
 Every item below stands in ``signoff/pending`` with its cause, and
 :doc:`handoff`, section Known limitations, gives its effect on integration.
 
-* Setup misses by 33 ps at SS in func on 33 endpoints from u_cache to
-  u_replay. The ECO stage times a resized driver of a long net on its
-  placement estimate, which is shorter than the routed wire.
-* Shift hold misses by 5 ps at SS, 7 ps at TT and 14 ps at FF from
-  ``mc_rd_valid``, and output hold on ``mesh_miss_ready`` by 22 ps at FF. That
-  output's shift budget counts from the mean scan_clk arrival, about 300 ps
-  after its own launch through the clk_mesh tree, which its functional output
-  budget cannot absorb as constrained.
-* 905 of 12,584 clk_mc sinks and seven of the eight macro clock pins lie after
-  350 ps, up to 370 ps: the ECO's trunk delay buffer added 24 ps where 12 ps
-  were planned.
+* Setup misses by 12 ps at SS in func on 17 endpoints from u_cache to
+  u_replay, through two buffered nets of 82 and 71 loads whose slews slow the
+  next gates; the ECO's sizing keeps wires and cannot split those loads.
+* 7 of 12,584 clk_mc sinks lie up to 0.6 ps after 350 ps, under one clock
+  gate that is already the largest SLVT size.
 * The Liberty models are optimistic at the ports, and the shift SDC views
-  differ from sign-off by 1.5 to 3.5 ps (``make check-views``).
+  differ from sign-off by 0.9 to 8.7 ps (``make check-views``).

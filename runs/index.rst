@@ -92,10 +92,20 @@ cells and macros.
      - none
      - 0 router, 0 deck
      - 21,025
+   * - R7
+     - clean checkout of 862aacd, ECO with trim and extracted sizing
+     - GDS, whole sign-off and release run
+     - -12
+     - -0.10
+     - met func and shift
+     - none
+     - 0 router, 0 deck
+     - 21,066
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
 :doc:`r1_route` (R1 and R2 were stopped, R3 routed), :doc:`signoff_run` and
 :doc:`c2_clock_distribution` (the clk_mc distribution by script, seven tries on
 the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
-closure round that made the release).
+closure round on the release placement) and :doc:`r7_release` (the release
+build from a clean checkout).
