@@ -51,21 +51,14 @@ set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 # The tester drives and strobes every other port on scan_clk as well, with
-# the same budget as the scan ports.
+# the same budget as the scan ports. mesh_miss_ready is driven by a register
+# on the clk_mesh tree, which in shift carries scan_clk through the mesh
+# clock mux: flow/scan_balance.tcl delays the scan_clk input of that mux so
+# that the tree's registers are clocked near the mean scan_clk arrival.
 set functional_inputs [get_ports {rst_mc_n rst_mesh_n rst_fab_n mesh_miss_valid mesh_miss_addr[*] mc_pf_ready mc_md_ready mc_dq_level[*] mc_rd_valid mc_rd_tag[*] mc_rd_data[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set functional_outputs [get_ports {mc_pf_valid mc_pf_addr[*] mc_md_valid mc_md_write mc_md_tag[*] mc_md_addr[*] mc_md_wdata[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set functional_outputs [get_ports {mesh_miss_ready mc_pf_valid mc_pf_addr[*] mc_md_valid mc_md_write mc_md_tag[*] mc_md_addr[*] mc_md_wdata[*] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$scan_clock -max 4000 $functional_inputs
 set_input_delay {*}$scan_clock -min 0 $functional_inputs
 set_output_delay {*}$scan_clock -max 4000 $functional_outputs
 set_output_delay {*}$scan_clock -min 0 $functional_outputs
 
-# mesh_miss_ready is driven by one register on the clk_mesh tree, which in
-# shift carries scan_clk through the mesh clock mux and reaches its sinks
-# about 300 ps before the mean scan_clk arrival, which lies on the clk_mc
-# tree. Counted from that mean, its hold budget asks for about 300 ps of delay
-# on a path whose functional budget takes 410 ps of the 909 ps clk_mesh
-# period: in run R6 the hold buffers put there broke functional setup. The
-# tester strobes it against the scan_clk pin instead, with the same budget
-# as the other ports (signoff/tpf.toml times it "against pin" in shift).
-set_output_delay -clock scan_clk -max 4000 [get_ports mesh_miss_ready]
-set_output_delay -clock scan_clk -min 0 [get_ports mesh_miss_ready]

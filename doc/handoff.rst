@@ -172,8 +172,7 @@ clock-to-output table also serves hold, so the model is optimistic there.
    * - every other functional port, in shift
      - scan_clk
      - its own edge
-     - 4 ns input and output, from the mean scan_clk arrival;
-       ``mesh_miss_ready`` from the scan_clk pin
+     - 4 ns input and output, from the mean scan_clk arrival
 
 Resets
 ------
@@ -218,10 +217,11 @@ The scan flops drive the chain from QN, so every bit is inverted once per
 flop. Each chain ends in a lockup latch on its last flop's clock, so
 ``scan_out`` changes after the falling edge of scan_clk. In shift the tester
 drives and strobes the functional ports on scan_clk too, with the 4 ns budget
-of the scan ports, counted from the mean scan_clk arrival at the registers,
-except ``mesh_miss_ready``: its register lies on the clk_mesh tree, which
-scan_clk reaches about 300 ps before that mean, so it is strobed against the
-scan_clk pin (constraints/shift.sdc). ``tpf_scan_chains.txt`` lists each chain with its clock, length and
+of the scan ports, counted from the mean scan_clk arrival at the registers.
+In shift, scan_clk enters the clk_mesh tree through a chain of buffers on the
+scan input of its clock mux, so that the clk_mesh registers, and the register
+of ``mesh_miss_ready`` among them, are clocked near that mean.
+``tpf_scan_chains.txt`` lists each chain with its clock, length and
 polarity, and then its flops in order from ``scan_in``, each with the polarity
 of its bit as seen at ``scan_in``. The file is traced from the routed
 database when the views are written, and the views fail when a chain forks,

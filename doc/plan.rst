@@ -669,6 +669,17 @@ with both high. Every register bank with an enable is behind a
 ``tpf_clock_gate`` whose test enable is ``scan_en``. The gates sit at one depth
 of the clk_mc tree, so gated and free branches balance.
 
+In shift, scan_clk reaches the registers through the three trees, and the
+port budgets of shift count from its mean arrival, which lies on the clk_mc
+tree, the longest. The clk_mesh tree is about 300 ps shorter, so its register
+that drives ``mesh_miss_ready`` would need about 300 ps of hold delay at that
+output, where the functional budget of the port leaves 410 ps of the 909 ps
+period. A chain of buffers on the scan input of the clk_mesh mux, which no
+functional path passes, therefore brings the clk_mesh registers to within
+20 ps before the mean in shift (flow/scan_balance.tcl, after the tree). The
+clk_fab tree is left as built: its ports' functional budgets hold their shift
+hold buffers with room to spare.
+
 There are eight scan chains: six in clk_mc, one in clk_mesh and one in clk_fab.
 No chain crosses a clock domain. Each chain ends in a lockup latch on its last
 flop's clock, transparent while that clock is low, so ``scan_out`` changes

@@ -230,7 +230,9 @@ proc stop_on_opens {stage} {
 # clk_mc trim on the extraction, in the session that flow/eco.tcl starts below
 # Each leaf driver of the clk_mc tree (a clock gate or a leaf buffer) may
 # take a smaller size or its LVT twin, and each buffer above the leaf drivers
-# its LVT twin. A twin has the same pin shapes, so no wire changes; a smaller
+# its LVT twin or the next size up, which speeds up a group that is late
+# (run R7 left 7 sinks 0.6 ps late under a clock gate already at the largest
+# SLVT size). A twin has the same pin shapes, so no wire changes; another
 # size changes only the pins of its two short nets, which the SPEF still
 # times closely. The trim chooses, under each such buffer, the masters that
 # leave the fewest clk_mc sinks outside 270 to 350 ps, early and late, at SS
@@ -282,7 +284,7 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
   }
   proc option_master {master down vt} {
     lassign [sizes_of $master] family index
-    set size [lindex $family [expr {max(0, $index - $down)}]]
+    set size [lindex $family [expr {min([llength $family] - 1, max(0, $index - $down))}]]
     return [string cat $size _ASAP7_75t_ $vt]
   }
   set options {}
@@ -355,6 +357,8 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
   set base [dict get $timed {0 SL}]
   set_masters $parents 0 L
   set parent_lvt [arrivals]
+  set_masters $parents -1 SL
+  set parent_up [arrivals]
   set_masters $parents 0 SL
   puts [format "clock trim: %d clk_mc sinks, %d outside as routed; %d leaf drivers, %d buffers above them" \
     [dict size $base] [outside $base] [llength $leaves] [llength $parents]]
@@ -362,10 +366,13 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
     puts [format "clock trim: every leaf driver %d sizes down in %s, %d outside" {*}$option [outside [dict get $timed $option]]]
   }
   puts [format "clock trim: every buffer above them in LVT, %d outside" [outside $parent_lvt]]
+  puts [format "clock trim: every buffer above them one size up, %d outside" [outside $parent_up]]
 
   # cost of a leaf driver's sinks: 1000 for a sink outside the window, 1 for
   # each ps closer than 3 ps to an edge, and 1e6 for clock pin slew over the
-  # limit; the two effects are taken to add
+  # limit; the two effects are taken to add. The buffer above is kept (0),
+  # takes its LVT twin (1), which delays its sinks, or one size up (2), which
+  # speeds them: a leaf driver at the largest SLVT size can only gain there.
   proc leaf_cost {leaf parent_swapped option} {
     set cost [expr {$option eq {0 SL} ? 0.0 : 0.5}]
     foreach pin [dict get $::below $leaf] {
@@ -373,7 +380,7 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
       lassign [dict get $::base $name] early0 late0 slew0
       lassign [dict get $::timed $option $name] early late slew
       if {$parent_swapped} {
-        lassign [dict get $::parent_lvt $name] early1 late1
+        lassign [dict get [expr {$parent_swapped == 1 ? $::parent_lvt : $::parent_up}] $name] early1 late1
         set early [expr {$early + $early1 - $early0}]
         set late [expr {$late + $late1 - $late0}]
       }
@@ -394,11 +401,13 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
   set choice [dict create]
   dict for {parent children} $groups {
     set best_cost 1e18
-    foreach parent_swapped [expr {$parent eq "" ? {0} : {0 1}}] {
+    foreach parent_swapped [expr {$parent eq "" ? {0} : {0 1 2}}] {
       set cost [expr {$parent_swapped ? 0.5 : 0.0}]
       set chosen [dict create]
-      if {$parent_swapped} {
+      if {$parent_swapped == 1} {
         dict set chosen $parent {0 L}
+      } elseif {$parent_swapped == 2} {
+        dict set chosen $parent {-1 SL}
       }
       foreach leaf $children {
         set leaf_best {0 SL}
@@ -679,11 +688,11 @@ if {$mode eq "shift"} {
   # 254 to 270 ps, while the latest took 345 ps. A delay buffer after the
   # trunk, sized on the estimate of its nets, added 24 ps on their extraction
   # instead of the 12 ps planned, and put 905 sinks late. The trim therefore
-  # moves no cell and adds no net: it gives leaf drivers smaller sizes or
-  # their LVT twins, and the buffers above them their LVT twins, where that
-  # brings early sinks into the window, chosen on this extraction in a session
-  # of its own that times the slow corner alone. An LVT twin keeps its wires;
-  # the nets of a smaller size are routed again.
+  # adds no net: it gives leaf drivers smaller sizes or their LVT twins, and
+  # the buffers above them their LVT twins or the next size up, where that
+  # brings sinks into the window, chosen on this extraction in a session of
+  # its own that times the slow corner alone. An LVT twin keeps its wires;
+  # the nets of another size are routed again.
   set trim_file $build/eco_trim.txt
   file delete $trim_file
   set ::env(TPF_ECO_TRIM) $trim_file
@@ -730,8 +739,9 @@ if {$mode eq "shift"} {
   # Delay cells are allowed for hold alone, and the chain links are repaired
   # with scan_en free, as in the repair stage.
   # On run R6's routed database three rounds took the extracted worst setup
-  # slack from -57.8 ps to -4.1 ps, so up to six are run, until it is met.
-  for {set round 1} {$round <= 6} {incr round} {
+  # slack from -57.8 ps to -4.1 ps; on R7's six took it from -49 to -6.7 ps,
+  # gaining 4 to 11 ps a round, so up to ten are run, until it is met.
+  for {set round 1} {$round <= 10} {incr round} {
     repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     read_extraction
@@ -742,7 +752,14 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin 30 -repair_tns 20 -max_passes 4 -skip_buffer_removal
+  # In run R7 this last repair, with buffering, read +30 ps and extraction
+  # of its route -12 ps, against -6.7 ps after the sizing rounds: it runs
+  # only where sizing has not met setup.
+  set sized_slack [sta::worst_slack -max -corner slow]
+  puts "setup after sizing and slew repair: $sized_slack"
+  if {$sized_slack < 0.0} {
+    repair_timing -setup -setup_margin 30 -repair_tns 20 -max_passes 4 -skip_buffer_removal
+  }
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 3 -max_buffer_percent 5
   unset_case_analysis [get_ports scan_en]

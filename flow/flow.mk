@@ -44,8 +44,9 @@ $(TPF_BUILD)/placed.odb: $(TPF_BUILD)/scan.odb flow/place.tcl scripts/check_floo
 $(TPF_BUILD)/cts.odb: $(TPF_BUILD)/placed.odb flow/common.tcl flow/cts.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/cts.log flow/cts.tcl
 
-$(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl
+$(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl flow/scan_balance.tcl constraints/shift.sdc
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/schedule.log flow/schedule.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/scan_balance.log flow/scan_balance.tcl
 
 $(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/correlation.tcl constraints/shift.sdc
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/repair.log flow/repair.tcl

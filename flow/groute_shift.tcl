@@ -41,14 +41,12 @@ foreach port [all_inputs] {
 }
 set outputs {}
 foreach port [all_outputs] {
-  if {[string match scan_out* [get_name $port]] || [get_name $port] eq "mesh_miss_ready"} continue
+  if {[string match scan_out* [get_name $port]]} continue
   lappend outputs $port
 }
 puts "shift hold budgets tightened by 30 ps at [llength $inputs] inputs and [llength $outputs] outputs"
 set_input_delay -clock scan_clk -reference_pin $reference -min -30 $inputs
 set_output_delay -clock scan_clk -reference_pin $reference -min -30 $outputs
-# mesh_miss_ready counts from the scan_clk pin, as in constraints/shift.sdc
-set_output_delay -clock scan_clk -min -30 [get_ports mesh_miss_ready]
 unset_case_analysis [get_ports scan_en]
 set_input_delay 4000 -clock scan_clk [get_ports scan_en]
 

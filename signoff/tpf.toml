@@ -341,17 +341,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# launched on the clk_mesh tree, about 300 ps before the mean scan_clk
-# arrival in shift, and strobed by the tester against the scan_clk pin
-# (constraints/shift.sdc)
-[[timing.port]]
-name = "mesh_miss_ready"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-against = "pin"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
 [[timing.port]]
 name = "clk_*"
 driver = "BUFx2_ASAP7_75t_L"
