@@ -571,6 +571,18 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
   exit
 }
 
+# The ECO runs in two passes, the second in a session that the first starts
+# at its end. The first repairs the routed database and routes what it changed
+# (eco_pass1.odb). Its setup repair times the nets that it changes on their
+# placement estimate, which in run R7 read +30 ps where extraction of its
+# route read -12 ps. The second pass extracts that route and, where setup is
+# still missed, sizes cells in rounds timed on the new extraction, repairs
+# hold, and routes the changed cells' nets (eco.odb). Where setup is met and
+# no cell changes, it writes the first pass's database as it is.
+set pass [expr {[info exists ::env(TPF_ECO_PASS)] ? $::env(TPF_ECO_PASS) : 1}]
+set eco_out [expr {$pass == 1 ? "eco_pass1.odb" : "eco.odb"}]
+set spef_file [expr {$pass == 1 ? "routed.spef" : "eco_pass1.spef"}]
+
 # detailed route, in the session that flow/eco.tcl starts below
 if {[info exists ::env(TPF_ECO_PLACED)]} {
   read_db $::env(TPF_ECO_PLACED)
@@ -582,11 +594,11 @@ if {[info exists ::env(TPF_ECO_PLACED)]} {
     write_db $build/eco_failed.odb
     error "detailed route left $markers markers, see $build/eco_drc.rpt"
   }
-  if {[catch {stop_on_opens eco.odb} message]} {
+  if {[catch {stop_on_opens $eco_out} message]} {
     write_db $build/eco_failed.odb
     error $message
   }
-  write_db $build/eco.odb
+  write_db $build/$eco_out
   exit
 }
 
@@ -597,7 +609,9 @@ if {[info exists ::env(TPF_ECO_PLACED)]} {
 # functional session then repairs setup, slew and hold on it, and routes every
 # net that either session changed.
 set mode [expr {[info exists ::env(TPF_ECO_MODE)] ? $::env(TPF_ECO_MODE) : "func"}]
-if {$mode eq "func"} {
+if {$mode eq "func" && $pass == 2} {
+  read_db $build/eco_pass1.odb
+} elseif {$mode eq "func"} {
   set ::env(TPF_ECO_MODE) shift
   exec openroad -no_init -no_splash -exit -threads $::env(TPF_THREADS) -log $build/eco_shift.log [info script] >@ stdout 2>@ stderr
   unset ::env(TPF_ECO_MODE)
@@ -623,8 +637,8 @@ if {$mode eq "shift"} {
 }
 
 # routed input
-if {$mode eq "shift"} {
-  stop_on_opens routed.odb
+if {$mode eq "shift" || $pass == 2} {
+  stop_on_opens [expr {$pass == 1 ? "routed.odb" : "eco_pass1.odb"}]
   puts "nets renamed apart from instances: [rename_nets]"
 }
 
@@ -655,10 +669,10 @@ foreach net [$block getNets] {
 }
 
 # The kit has one set of extraction rules, read by both corners.
-if {$mode eq "shift"} {
+if {$mode eq "shift" || $pass == 2} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/routed.spef
+  write_spef $build/$spef_file
 }
 
 # The resizer times a changed net of a routed design from its global route,
@@ -675,7 +689,7 @@ foreach net [$block getNets] {
 proc read_extraction {} {
   estimate_parasitics -placement
   foreach corner $::corners {
-    read_spef -corner $corner $::build/routed.spef
+    read_spef -corner $corner $::build/$::spef_file
   }
 }
 read_extraction
@@ -724,6 +738,31 @@ if {$mode eq "shift"} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+} elseif {$pass == 2} {
+  # second pass: sizing alone, in rounds timed on the extraction of the first
+  # pass's route, and hold repair where cells changed or hold is missed
+  set changed 0
+  for {set round 1} {$round <= 10} {incr round} {
+    if {[sta::worst_slack -max -corner slow] >= 0.0} break
+    repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    set changed 1
+    read_extraction
+    puts "second pass, setup sizing round $round, timed on the extraction:"
+    report_slack
+  }
+  set hold [sta::worst_slack -min]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min($hold, [sta::worst_slack -min])}]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$changed || $hold < 0.0} {
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+    set_case_analysis 0 [get_ports scan_en]
+    set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  }
 } else {
   # repair
   # Changed nets are timed on the placement estimate, while the SPEF times
@@ -855,6 +894,11 @@ if {$mode eq "shift"} {
   write_db $build/eco_shift.odb
   exit
 }
+if {$pass == 2 && ![dict size $dirty]} {
+  puts "second pass: no cell changed, and the first pass's route stands"
+  write_db $build/eco.odb
+  exit
+}
 
 # global routes for every net
 # Within global_route -start_incremental the resizer stops on pins that the
@@ -870,7 +914,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/eco_conge
 # session that stopped, the router keeps stale markers that no pass clears
 # (709 of them), so each route runs in an openroad session of its own.
 set placed $build/eco_placed.odb
-set log $build/eco_droute.log
+set log $build/eco_droute$pass.log
 for {set round 1} {1} {incr round} {
   write_db $placed
   set ::env(TPF_ECO_PLACED) $placed
@@ -894,4 +938,11 @@ for {set round 1} {1} {incr round} {
     }
     puts "DRT-1231 on $pin: wires of [$net getName] removed"
   }
+}
+
+# the second pass, in an openroad session of its own
+if {$pass == 1} {
+  set ::env(TPF_ECO_PASS) 2
+  exec openroad -no_init -no_splash -exit -threads $::env(TPF_THREADS) -log $build/eco_pass2.log [info script] >@ stdout 2>@ stderr
+  unset ::env(TPF_ECO_PASS)
 }
