@@ -676,7 +676,7 @@ that drives ``mesh_miss_ready`` would need about 300 ps of hold delay at that
 output, where the functional budget of the port leaves 410 ps of the 909 ps
 period. A chain of buffers on the scan input of the clk_mesh mux, which no
 functional path passes, therefore brings the clk_mesh registers to within
-20 ps before the mean in shift (flow/scan_balance.tcl, after the tree). The
+20 ps before the mean in shift (flow/scan_balance.tcl, in the repair stage). The
 clk_fab tree is left as built: its ports' functional budgets hold their shift
 hold buffers with room to spare.
 
@@ -1164,14 +1164,17 @@ drives only a few registers, so the window is not met at every sink on the
 placement estimate.
 
 From run R7 the ECO stage trims the routed tree on its own extraction
-(flow/eco.tcl). A trim moves no cell and adds no net. Each leaf driver may
-take up to four sizes less and its LVT twin, and the buffers up to four levels
-above the leaf drivers their LVT twins, which have the same pin shapes and so
-keep their wires. The choice, made at SS with the derates in a session of its
-own, leaves the fewest sinks outside 270 to 350 ps with at most 3 ps of margin
-kept to either edge where it can, and keeps clock pin slew at SS within 60 ps
-or what it was. The trim can only delay a sink, so it brings early sinks into
-the window and leaves a late sink as routed.
+(flow/eco.tcl). A trim adds no net. Each leaf driver may take up to four
+sizes less and its LVT twin; the buffer above the leaf drivers may take its
+LVT twin, or from run R8 the next size up, and the buffers two to four levels
+above them their LVT twins, which have the same pin shapes and so keep their
+wires. The choice, made at SS with the derates in a session of its own,
+leaves the fewest sinks outside 270 to 350 ps with at most 3 ps of margin kept
+to either edge where it can, and keeps clock pin slew at SS within 60 ps or
+what it was. Smaller sizes and LVT twins delay a sink and bring early sinks
+into the window; the larger buffer above a group speeds up a late group, such
+as the 7 sinks that R7 left 0.6 ps late under a clock gate already at the
+largest SLVT size.
 
 doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
 clock pins with their planned and measured latency, and summarizes the

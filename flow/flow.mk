@@ -44,12 +44,12 @@ $(TPF_BUILD)/placed.odb: $(TPF_BUILD)/scan.odb flow/place.tcl scripts/check_floo
 $(TPF_BUILD)/cts.odb: $(TPF_BUILD)/placed.odb flow/common.tcl flow/cts.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/cts.log flow/cts.tcl
 
-$(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl flow/scan_balance.tcl constraints/shift.sdc
+$(TPF_BUILD)/schedule.odb: $(TPF_BUILD)/cts.odb flow/schedule.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/schedule.log flow/schedule.tcl
-	$(TPF_OPENROAD) -log $(TPF_BUILD)/scan_balance.log flow/scan_balance.tcl
 
-$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/correlation.tcl constraints/shift.sdc
+$(TPF_BUILD)/repaired.odb: $(TPF_BUILD)/schedule.odb flow/repair.tcl flow/test_nets.tcl flow/scan_balance.tcl flow/shift_hold.tcl flow/correlation.tcl constraints/shift.sdc
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/repair.log flow/repair.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/scan_balance.log flow/scan_balance.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/shift_hold.log flow/shift_hold.tcl
 
 $(TPF_BUILD)/grouted.odb: $(TPF_BUILD)/repaired.odb flow/groute.tcl flow/groute_shift.tcl flow/correlation.tcl

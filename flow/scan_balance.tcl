@@ -7,14 +7,16 @@
 # output, where its functional budget leaves 410 ps of the 909 ps clk_mesh
 # period: in run R6 such hold buffers broke functional setup. Here a chain of
 # buffers goes on the scan_clk input of the clk_mesh mux alone, which no
-# functional path passes, until the clk_mesh registers are clocked in shift
+# functional path passes, at the end of the scan clock branch that the
+# repair stage builds from the scan clock gate to that mux
+# (flow/test_nets.tcl), until the clk_mesh registers are clocked in shift
 # within 20 ps before the mean scan_clk arrival (slow corner, placement
 # estimate). Their shift inputs, mesh_miss_valid and mesh_miss_addr, are then
 # captured as late as the clk_mc registers capture theirs, and take hold
 # repair as those do.
 set ::corners {slow}
 source flow/common.tcl
-read_db $build/schedule.odb
+read_db $build/repaired.odb
 set ::clock_tree_built 1
 stage_settings constraints/shift.sdc
 # scan_en is freed and timed as an input, as in flow/shift_hold.tcl, because
@@ -49,7 +51,7 @@ puts "clk_mesh mux: [$mux getName] ([[$mux getMaster] getName])"
 # its scan_clk input: found by walking forward from the scan_clk port
 set scan_pin ""
 set front [list [[$block findBTerm scan_clk] getNet]]
-for {set depth 0} {$depth < 8 && $scan_pin eq ""} {incr depth} {
+for {set depth 0} {$depth < 16 && $scan_pin eq ""} {incr depth} {
   set next {}
   foreach net $front {
     foreach iterm [input_loads $net] {
@@ -68,7 +70,7 @@ for {set depth 0} {$depth < 8 && $scan_pin eq ""} {incr depth} {
   set front $next
 }
 if {$scan_pin eq ""} {
-  error "no path from scan_clk to [$mux getName] within 8 cells"
+  error "no path from scan_clk to [$mux getName] within 16 cells"
 }
 puts "scan_clk input of the clk_mesh mux: [pin_name $scan_pin]"
 
@@ -140,6 +142,8 @@ while {1} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
     -load_pins [get_pins [pin_name $scan_pin]] -location [list $x $y] \
     -buffer_name scan_mesh_delay_$added -net_name scan_mesh_delay_net_$added
+  # clock nets, as the branches are, for their routing layers
+  [$scan_pin getNet] setSigType CLOCK
   detailed_placement
   estimate_parasitics -placement
 }
@@ -147,4 +151,4 @@ check_placement -verbose
 lassign [shift_means] mesh_mean all_mean
 puts [format "clk_mesh scan delay: %d buffers, clk_mesh registers at %.1f ps, all registers at %.1f ps" \
   $added $mesh_mean $all_mean]
-write_db $build/schedule.odb
+write_db $build/repaired.odb
