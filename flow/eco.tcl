@@ -575,10 +575,11 @@ if {[info exists ::env(TPF_ECO_TRIM)]} {
 # at its end. The first repairs the routed database and routes what it changed
 # (eco_pass1.odb). Its setup repair times the nets that it changes on their
 # placement estimate, which in run R7 read +30 ps where extraction of its
-# route read -12 ps. The second pass extracts that route and, where setup is
-# still missed, sizes cells in rounds timed on the new extraction, repairs
-# hold, and routes the changed cells' nets (eco.odb). Where setup is met and
-# no cell changes, it writes the first pass's database as it is.
+# route read -12 ps. The second pass extracts that route in a shift session,
+# which repairs shift hold on it, and then, in the functional session, sizes
+# cells in rounds timed on that extraction where setup is still missed,
+# repairs hold, and routes the changed cells' nets (eco.odb). Where nothing
+# changes, it writes the first pass's database as it is.
 set pass [expr {[info exists ::env(TPF_ECO_PASS)] ? $::env(TPF_ECO_PASS) : 1}]
 set eco_out [expr {$pass == 1 ? "eco_pass1.odb" : "eco.odb"}]
 set spef_file [expr {$pass == 1 ? "routed.spef" : "eco_pass1.spef"}]
@@ -609,15 +610,14 @@ if {[info exists ::env(TPF_ECO_PLACED)]} {
 # functional session then repairs setup, slew and hold on it, and routes every
 # net that either session changed.
 set mode [expr {[info exists ::env(TPF_ECO_MODE)] ? $::env(TPF_ECO_MODE) : "func"}]
-if {$mode eq "func" && $pass == 2} {
-  read_db $build/eco_pass1.odb
-} elseif {$mode eq "func"} {
+set shift_odb [expr {$pass == 1 ? "eco_shift.odb" : "eco_shift2.odb"}]
+if {$mode eq "func"} {
   set ::env(TPF_ECO_MODE) shift
-  exec openroad -no_init -no_splash -exit -threads $::env(TPF_THREADS) -log $build/eco_shift.log [info script] >@ stdout 2>@ stderr
+  exec openroad -no_init -no_splash -exit -threads $::env(TPF_THREADS) -log $build/eco_shift$pass.log [info script] >@ stdout 2>@ stderr
   unset ::env(TPF_ECO_MODE)
-  read_db $build/eco_shift.odb
+  read_db $build/$shift_odb
 } else {
-  read_db $build/routed.odb
+  read_db $build/[expr {$pass == 1 ? "routed.odb" : "eco_pass1.odb"}]
 }
 set ::clock_tree_built 1
 stage_settings constraints/$mode.sdc
@@ -637,7 +637,7 @@ if {$mode eq "shift"} {
 }
 
 # routed input
-if {$mode eq "shift" || $pass == 2} {
+if {$mode eq "shift"} {
   stop_on_opens [expr {$pass == 1 ? "routed.odb" : "eco_pass1.odb"}]
   puts "nets renamed apart from instances: [rename_nets]"
 }
@@ -660,16 +660,19 @@ foreach net [$block getNets] {
 # copies of their routed wires back after repair. Nets that the shift session
 # changed have no wire here, and are routed below with the rest.
 set routed_wires {}
+set unwired 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     set copy [odb::dbWire_create $block]
     $copy append [$net getWire]
     dict set routed_wires [$net getName] $copy
+  } elseif {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
   }
 }
 
 # The kit has one set of extraction rules, read by both corners.
-if {$mode eq "shift" || $pass == 2} {
+if {$mode eq "shift"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$spef_file
@@ -695,7 +698,33 @@ proc read_extraction {} {
 read_extraction
 report_slack
 
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $pass == 2} {
+  # shift hold at the ports, second pass
+  # In run R8 sign-off read shift hold at SS of -3.2 ps from mesh_miss_addr[31]
+  # into u_ingress/input_addr[31], where this extraction of the same route
+  # reads +5.8 ps: the port budgets count from the mean scan_clk arrival,
+  # which each reader measures for itself (a fresh session on the SDC views
+  # read +16.2 ps). A hold margin of 10 ps on every endpoint took 1,289 hold
+  # buffers, mostly on chain links, so here the port budgets alone are taken
+  # 15 ps tighter, as in flow/groute_shift.tcl.
+  set reference [lindex [array get ::clock_arrival::chosen scan_clk,*] 1]
+  if {$reference eq ""} {
+    error "no reference pin of scan_clk from constraints/shift.sdc"
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name in {clk_mc clk_mesh clk_fab scan_clk scan_en test_mode} || [string match scan_in* $name]} continue
+    lappend inputs $port
+  }
+  set outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_name $port]] ? [continue] : $port}}]
+  set_input_delay -clock scan_clk -reference_pin $reference -min -15 $inputs
+  set_output_delay -clock scan_clk -reference_pin $reference -min -15 $outputs
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+  set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  report_slack
+} elseif {$mode eq "shift"} {
   # clk_mc trim
   # The routed clk_mc tree of run R6 came out 33 ps below the placement
   # estimate that the schedule stage aimed with, so 3,914 sinks lay early,
@@ -741,9 +770,12 @@ if {$mode eq "shift"} {
 } elseif {$pass == 2} {
   # second pass: sizing alone, in rounds timed on the extraction of the first
   # pass's route, and hold repair where cells changed or hold is missed
+  # Rounds go on to 5 ps of slack: on a trial of this pass, the legal
+  # placement and route of the 76 resized cells took 5.0 ps of the +4.4 ps
+  # that the rounds reached (-0.6 ps extracted after routing).
   set changed 0
   for {set round 1} {$round <= 10} {incr round} {
-    if {[sta::worst_slack -max -corner slow] >= 0.0} break
+    if {[sta::worst_slack -max -corner slow] >= 5.0} break
     repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     set changed 1
@@ -891,10 +923,10 @@ foreach copy [dict values $routed_wires] {
 }
 puts "nets routed again: [dict size $dirty]"
 if {$mode eq "shift"} {
-  write_db $build/eco_shift.odb
+  write_db $build/$shift_odb
   exit
 }
-if {$pass == 2 && ![dict size $dirty]} {
+if {$pass == 2 && ![dict size $dirty] && !$unwired} {
   puts "second pass: no cell changed, and the first pass's route stands"
   write_db $build/eco.odb
   exit
