@@ -239,6 +239,20 @@ last rows give the mutants that the bench leaves alive and why.
        withheld for 900 cycles while its line is completed loses no line,
        since the push only marks the outstanding read "no fill".
      - ``+test=yield``
+   * - In shift the clk_mesh tree carried scan_clk about 300 ps before its
+       mean arrival, which lies on the clk_mc tree. The hold budget of
+       ``mesh_miss_ready``, counted from that mean, asked for about 300 ps of
+       delay on a path whose functional budget leaves 410 ps of the 909 ps
+       period; in run R6 the hold buffers put there broke functional setup,
+       and R7's way out, a strobe against the scan_clk pin, moved a port
+       budget of the specification.
+     - From run R8 a chain of buffers on the scan input of the clk_mesh mux,
+       which no functional path passes, clocks the clk_mesh registers within
+       20 ps before the mean in shift (flow/scan_balance.tcl). Their inputs
+       then need shift hold buffers as the clk_mc inputs do; one missed by
+       3.2 ps at SS in R8.
+     - sign-off run of R8: output hold in shift met; hold/shift/SS open at
+       mesh_miss_addr[31]
    * - Mutant 2 survives: bit 21 of the AHB copy of counter 14
        (returns_dropped) stuck at 0.
      - No check can reach it. The bit first rises after 2^21 dropped returns,

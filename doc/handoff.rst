@@ -245,11 +245,11 @@ typical only, so every power and drop figure is an estimate.
 Figures of the last run
 -----------------------
 
-The figures below come from run R7, the release build, from its recorded
+The figures below come from run R8, the release build, from its recorded
 sign-off run and from the project's own checks and ``make check-views`` on its
-database. R7 is not signed off.
+database. R8 is not signed off.
 
-.. list-table:: Mean clock arrival at the port registers, sign-off run of R7
+.. list-table:: Mean clock arrival at the port registers, sign-off run of R8
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -259,30 +259,30 @@ database. R7 is not signed off.
      - FF (ps)
    * - clk_mc
      - 304.7
-     - 238.4
-     - 202.8
+     - 238.2
+     - 202.4
    * - clk_mesh
-     - 132.3
-     - 98.6
-     - 80.5
+     - 132.5
+     - 98.8
+     - 80.6
    * - clk_fab
-     - 156.7
-     - 119.4
-     - 99.4
+     - 155.4
+     - 118.5
+     - 98.7
    * - scan_clk, shift
-     - 447.3
-     - 353.0
-     - 302.8
+     - 462.5
+     - 364.1
+     - 311.3
 
 Every port budget counts from these arrivals, which include the BUFx2 cell
 that drives each clock port in the sign-off run. At SS with the derates the
-clk_mc sinks lie from 271.4 ps early to 350.6 ps late
-(scripts/check_clocks.tcl), and 7 of 12,584 lie outside the window of 270 to
-350 ps, all above it by up to 0.6 ps. clk_mesh lies from 105 to 152 ps and
-clk_fab from 125 to 183 ps. The port registers of each domain lie within 29.5
-ps (clk_mc), 14.6 ps (clk_mesh) and 26.0 ps (clk_fab) of each other.
+clk_mc sinks lie from 270.9 ps early to 349.0 ps late
+(scripts/check_clocks.tcl), all 12,584 inside the window of 270 to 350 ps.
+clk_mesh lies from 105 to 153 ps and clk_fab from 125 to 178 ps. The port
+registers of each domain lie within 32.8 ps (clk_mc), 14.3 ps (clk_mesh) and
+24.8 ps (clk_fab) of each other.
 
-.. list-table:: Scan chains, views of R7
+.. list-table:: Scan chains, views of R8
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -303,7 +303,7 @@ ps (clk_mc), 14.6 ps (clk_mesh) and 26.0 ps (clk_fab) of each other.
      - 737
      - inverted
 
-.. list-table:: Power and static drop at SS, sign-off run of R7
+.. list-table:: Power and static drop at SS, sign-off run of R8
    :header-rows: 1
    :widths: 50 25 25
 
@@ -326,7 +326,7 @@ ps (clk_mc), 14.6 ps (clk_mesh) and 26.0 ps (clk_fab) of each other.
 Both drops peak at the replay buffer in the middle of the core. The drop of
 the processor's own grid and package adds to the block's.
 
-.. list-table:: View checks on R7
+.. list-table:: View checks on R8
    :header-rows: 1
    :widths: 14 14 72
 
@@ -339,16 +339,15 @@ the processor's own grid and package adds to the block's.
        obstructions of M1 to M7 agree with the GDS
    * - Liberty
      - fail
-     - 5,014 items at SS and 4,964 at FF lie outside the tolerance, with the
-       model's port slacks larger than flat, as on R3 and R5 (inputs, output hold and
-       the reset bounds that ignore clock latency)
+     - 5,014 items at SS and 4,996 at FF lie outside the tolerance, with the
+       model's port slacks larger than flat, as on R3 to R7 (inputs, output
+       hold and the reset bounds that ignore clock latency)
    * - SDC
      - fail
      - The functional views give the sign-off run's worst setup and hold
-       slacks at SS and FF within 1 ps. The shift views differ by 0.9 ps
-       (setup at SS), 8.7 ps (hold at SS), 1.1 ps (setup at FF) and 3.2 ps
-       (hold at FF), because
-       each reader picks its own reference register near the mean scan_clk
+       slacks at SS and FF within 0.1 ps. The shift views differ by 1.4 ps
+       (setup at SS), 19.4 ps (hold at SS), 1.6 ps (setup at FF) and 4.8 ps
+       (hold at FF), because each reader measures its own mean scan_clk
        arrival.
 
 Known limitations
@@ -358,28 +357,25 @@ The block is not signed off. The open items of the sign-off run stand in
 ``signoff/pending``, and the weaknesses of the design in
 :doc:`design_review`, section Weaknesses found while building.
 
-.. list-table:: Open items of R7
+.. list-table:: Open items of R8
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
-   * - setup
-     - Setup misses by 12 ps at SS in func on 17 endpoints, all on the long
-       paths from u_cache to u_replay inside the block. The block then runs
-       at about 790 MHz at SS; at TT it meets 800 MHz with 189 ps to spare.
-   * - insertion window
-     - 7 of 12,584 clk_mc sinks lie after 350 ps at SS, up to 350.6 ps. The
-       controller must balance against the measured mean arrival at the port
-       registers, not against the window.
+   * - shift hold
+     - Hold in shift misses by 3.2 ps at SS on one endpoint, from the input
+       mesh_miss_addr[31]. The tester should drive that input in shift at
+       least 3.2 ps after the mean scan_clk arrival, or shift at a corner
+       faster than SS; setup in shift has 687 ps to spare.
    * - timing model
      - The Liberty model is optimistic at the ports against the flat timing,
        so the top level must be signed off with the flat netlist, the SPEF and
        the SDC views, and the model serves only for planning.
    * - shift constraints
      - The shift views count the scan port budgets from the register nearest
-       the mean scan_clk arrival, which each reader picks again, so shift
-       slacks move by a few ps against a 4 ns budget.
+       the mean scan_clk arrival, which each reader measures again, so shift
+       slacks move by up to 19 ps against a 4 ns budget.
 
 .. list-table:: Weaknesses of the design
    :header-rows: 1

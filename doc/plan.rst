@@ -1176,6 +1176,14 @@ into the window; the larger buffer above a group speeds up a late group, such
 as the 7 sinks that R7 left 0.6 ps late under a clock gate already at the
 largest SLVT size.
 
+The ECO stage runs in two passes (flow/eco.tcl). The first trims the tree,
+repairs shift hold and then setup by sizing in rounds timed on the
+extraction of the routed database, and routes what it changed. The second
+extracts that route, repairs shift hold against the port budgets taken 15 ps
+tighter, since each reader measures the mean scan_clk arrival for itself,
+sizes again until +5 ps of setup where it is missed, and routes what it
+changed.
+
 doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
 clock pins with their planned and measured latency, and summarizes the
 balancing by level.

@@ -4,31 +4,31 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block as built by run R7 from the RTL frozen at a712f04.
+Release 1.0 is the block as built by run R8 from the RTL frozen at a712f04.
 It is not signed off. The views are committed in ``views/``, and
 ``views/MANIFEST`` gives the size and SHA-256 of the GDS and the netlist,
-which are not committed, and the commit that built them (862aacd).
+which are not committed, and the commit that built them (a825243).
 
-R7 is one ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-862aacd from an empty build folder, on the flow's 8 threads: 2 hours 13
-minutes to the views and 3 hours 15 minutes (11,705 s) with the sign-off run
-and the own checks. Its views were then committed (3df40c1) with
-``runs/signoff.csv`` (112753a), and the release run judged the same build.
+R8 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of a825243
+from an empty build folder, on the flow's 8 threads: 2 hours 50 minutes to
+the views, while trial runs shared the machine. The make was stopped once its
+sign-off run had begun; the views were committed (36a2ce6, which changes no
+flow input), and the recorded sign-off run and ``make own-checks`` were run on
+the same build, then ``runs/signoff.csv`` was committed (facd5e9) and the
+release run judged the same build.
 
 Verdict
 ~~~~~~~
 
-The recorded sign-off run of R7 ends SIGNOFF FAIL: 26 checks pass, slack is
-open and listed in ``signoff/pending``, and rebuilt failed because the
-committed views were still R6's. The release run on the same build
-(``--release``, with R7's views committed) ends SIGNOFF FAIL with 28 checks
-passed, rebuilt and record among them, and slack failed, because the release
-bars allow no open item. The own checks pass for the floorplan, scan shift,
-four-state reset, port-register skew, hold cells and SLVT share, the skew
-schedule and the LEF, and fail for the clk_mc window (7 sinks) and the
-Liberty and shift SDC views.
+The recorded sign-off run of R8 ends SIGNOFF OPEN: 27 checks pass, rebuilt
+among them, and slack is open on one item listed in ``signoff/pending``: hold
+in shift at SS misses by 3.2 ps on one endpoint, mesh_miss_addr[31] into
+u_ingress/input_addr[31]. The release run on the same build (``--release``) ends SIGNOFF FAIL with 28 checks passed, rebuilt and record among them, and slack failed, because the release bars allow no open item. The own checks pass for the
+floorplan, the clk_mc window and port-register skew, hold cells and SLVT
+share, scan shift, four-state reset, the skew schedule and the LEF, and fail
+for the Liberty and shift SDC views.
 
-.. list-table:: Figures of the release build, run R7
+.. list-table:: Figures of the release build, run R8
    :header-rows: 1
    :widths: 40 30 30
 
@@ -37,34 +37,34 @@ Liberty and shift SDC views.
      - Measured
    * - setup slack, SS, func
      - at least 0
-     - -12.1 ps, 17 endpoints, -0.10 ns
+     - +6.8 ps
    * - setup slack, shift
      - at least 0
-     - +684.6 ps at SS
+     - +686.7 ps at SS
    * - hold slack, func, SS and FF
      - at least 0
-     - +8.8 ps and +2.7 ps
+     - +10.6 ps and +3.1 ps
    * - hold slack, shift, SS and FF
      - at least 0
-     - +8.8 ps and +2.2 ps
+     - -3.2 ps (one endpoint) and +0.7 ps
    * - clk_mc insertion
      - 270 to 350 ps at every sink
-     - 7 of 12,584 sinks outside, late by up to 0.6 ps
+     - none of 12,584 sinks outside, 270.9 to 349.0 ps
    * - macro clock pins
      - inside the window
-     - 333.8 to 346.0 ps
+     - 333.1 to 341.6 ps
    * - clk_mesh insertion
      - at most 350 ps
-     - 105.0 to 152.3 ps
+     - 105.3 to 153.1 ps
    * - port-register skew
      - at most 80 ps
-     - 29.5, 14.6 and 26.0 ps
+     - 32.8, 14.3 and 24.8 ps
    * - clock pin slew at TT
      - at most 60 ps
-     - 54.8 ps
+     - 59.0 ps
    * - slew
      - at most 320 ps
-     - none over, worst 315.4 ps at FF
+     - none over, worst 307.9 ps at SS
    * - static IR drop
      - at most 2% per rail
      - 0.86% VDD, 1.09% VSS
@@ -73,7 +73,7 @@ Liberty and shift SDC views.
      - 0 markers, LVS clean
    * - hold cells, SLVT share
      - under 8%, at most 28%
-     - 2.66%, 9.17%
+     - 2.60%, 9.15%
    * - die area
      - 39,980 to 40,000 um²
      - 39,991 um²
@@ -139,6 +139,16 @@ Changes since the first full pass
        mesh_miss_ready is strobed against the scan_clk pin in shift. Setup
        rose from -33 ps to -12 ps, shift hold is met, and clk_mc sinks outside
        the window fell from 905 to 7.
+   * - shift clocking and ECO (R8)
+     - A chain of 15 buffers on the scan input of the clk_mesh mux clocks the
+       clk_mesh registers near the mean scan_clk arrival in shift, so
+       mesh_miss_ready takes the shift budget of every port (the entry that
+       timed it against the scan_clk pin is gone). The ECO sizes in up to ten
+       rounds on the extraction, runs its buffering repair only where sizing
+       misses, and runs a second pass on the extraction of its own route; the
+       clock trim may also take the buffer above a late group one size up.
+       Setup rose from -12 ps to +6.8 ps and every clk_mc sink lies inside the
+       window; one shift hold endpoint at a mesh input misses by 3.2 ps.
    * - hand-off
      - The skew schedule lists deliberate offsets and the macro clock pins,
        and summarizes balancing by level. The LEF, Liberty and SDC views are
@@ -151,10 +161,9 @@ Open items
 Every item below stands in ``signoff/pending`` with its cause, and
 :doc:`handoff`, section Known limitations, gives its effect on integration.
 
-* Setup misses by 12 ps at SS in func on 17 endpoints from u_cache to
-  u_replay, through two buffered nets of 82 and 71 loads whose slews slow the
-  next gates; the ECO's sizing keeps wires and cannot split those loads.
-* 7 of 12,584 clk_mc sinks lie up to 0.6 ps after 350 ps, under one clock
-  gate that is already the largest SLVT size.
+* Hold in shift misses by 3.2 ps at SS on one endpoint, mesh_miss_addr[31]
+  into u_ingress/input_addr[31]. The ECO repaired it on its own timing, whose
+  mean scan_clk arrival, from which the port budgets count, differs from
+  sign-off's; its extraction of the same route reads +5.8 ps there.
 * The Liberty models are optimistic at the ports, and the shift SDC views
-  differ from sign-off by 0.9 to 8.7 ps (``make check-views``).
+  differ from sign-off by 1.4 to 19.4 ps (``make check-views``).

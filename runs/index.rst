@@ -101,6 +101,25 @@ cells and macros.
      - none
      - 0 router, 0 deck
      - 21,066
+   * - P3
+     - R7's flow with a fanout limit of 32 at placement
+     - placement (stopped)
+     - -211
+     - -30,879
+     - not timed
+     - none
+     - none
+     - not measured
+   * - R8
+     - clean checkout of a825243: scan delay chain to the clk_mesh mux, ECO
+       in two passes
+     - GDS, whole sign-off and release run
+     - +6.8
+     - 0
+     - met func, -3.2 shift at SS (one endpoint)
+     - none
+     - 0 router, 0 deck
+     - 21,061
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
@@ -108,4 +127,5 @@ Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c2_clock_distribution` (the clk_mc distribution by script, seven tries on
 the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
 closure round on the release placement) and :doc:`r7_release` (the release
-build from a clean checkout).
+build from a clean checkout) and :doc:`r8_release` (the next release build,
+with trials P3, E2 and E3).
