@@ -120,6 +120,27 @@ cells and macros.
      - none
      - 0 router, 0 deck
      - 21,061
+   * - R9
+     - clean checkout of 36f261e (flow of 94b4980): shift hold in the ECO's
+       second pass
+     - GDS, sign-off slack items; recorded and release runs in
+       :doc:`r9_release`
+     - +6.8
+     - 0
+     - met, +0.7 shift at FF
+     - none
+     - not run yet
+     - not counted yet
+   * - R10
+     - clean checkout of 25b87c1: sequential library without the clock
+       gates' when condition in every session
+     - GDS, sign-off slack items
+     - +5.1
+     - 0
+     - -0.4 shift at SS (one endpoint)
+     - none
+     - not run
+     - not counted
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
@@ -128,4 +149,4 @@ Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
 closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
-with trials P3, E2 and E3).
+with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow).
