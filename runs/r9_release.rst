@@ -97,6 +97,108 @@ gated registers untimed, passed every slack item.
 
 Release 1.0 is therefore built from R9. Commit ba87f3d takes the flow back to
 36f261e's (it reverts 25b87c1 and the Liberty change d3555c1, which needs it
-in the views stage) and commits R9's views. At this commit the recorded
-sign-off run on R9's build had started and had not ended, and no release run
-had been made: runs/signoff.csv is still R8's.
+in the views stage) and commits R9's views, of which only the Liberty models
+and the manifest differ from R8's. The clone was moved to that commit, which
+leaves every flow input as it was (``make -q views`` returned 0).
+
+Recorded sign-off run
+---------------------
+
+``signoff run signoff/tpf.toml -j 4 --record`` on R9's build ends SIGNOFF
+PASS: 28 checks pass, and lock, frozen, antenna, levels, faults and record
+are not applicable. It took 37 minutes (2,197 s), and runs/signoff.csv is from
+it (00384e9).
+
+.. list-table:: Burn-down, sign-off runs with extracted parasitics
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - R8
+     - R9
+   * - setup, func, SS, TT and FF
+     - +6.8, +243.9 and +308.8 ps
+     - +6.8, +243.9 and +308.8 ps
+   * - setup, shift, SS
+     - +686.7 ps
+     - +686.7 ps
+   * - hold, func, SS, TT and FF
+     - +10.6, +5.7 and +3.1 ps
+     - +10.6, +5.7 and +3.1 ps
+   * - hold, shift, SS, TT and FF
+     - -3.2 ps (1 endpoint), +4.2 and +0.7 ps
+     - +5.6, +4.2 and +0.7 ps
+   * - clk_mc sinks outside 270 to 350 ps
+     - none
+     - none, early from 270.9 ps, late to 349.0 ps
+   * - pins over the slew limit, clock pin slew at TT
+     - 0 (worst 307.9 ps), 59.0 ps
+     - 0 (worst 307.9 ps at SS), 59.0 ps
+   * - port-register skew in sign-off, SS
+     - not listed
+     - 20.0 ps (clk_mc), 15.9 ps (clk_mesh), 18.5 ps (clk_fab) from the mean
+   * - static IR, VDD and VSS
+     - 0.86% and 1.09%
+     - 0.86% and 1.09%, at the replay buffer macro
+   * - DRC markers beyond the stock block's, LVS
+     - 0, clean
+     - 0, clean (the deck ran on 84 of 416 windows, as sign-off draws them)
+   * - power at SS, workload
+     - 49.3 mW
+     - 49.27 mW (macros 36.25 mW)
+   * - mutants, coverage
+     - 26 of 30 and 19 of 20; 99.2% and 98.1%
+     - 26 of 30 and 19 of 20; 99.2% and 98.1%
+
+Own checks (``make own-checks``, run beside the recorded run; the SDC check
+was run again against that run's reports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Result
+     - Figures
+   * - floorplan
+     - pass
+     - die, core, rows, pin sides
+   * - clock window and port-register skew
+     - pass
+     - 0 of 12,584 clk_mc sinks outside, early from 270.9 ps, late to
+       349.0 ps; clk_mesh 105.3 to 153.1 ps; port registers within 32.8,
+       14.3 and 24.8 ps
+   * - hold cells, SLVT share
+     - pass
+     - 2,903 hold cells, 2.60% of cell area; SLVT 9.14% of cells
+   * - scan shift
+     - pass
+     - 14,018 scan flops on eight chains, every chain flushed with 0 wrong
+       and 0 unknown bits
+   * - four-state reset
+     - pass
+     - no control output unknown after reset
+   * - skew schedule
+     - pass
+     - generated and checked on R9's database
+   * - LEF
+     - pass
+     - outline, pins, straps and obstructions agree with the GDS
+   * - Liberty
+     - fail
+     - 5,014 items at SS and 5,012 at FF outside 5 ps: R9's views are
+       written by the scripts of 36f261e, which leave out the derates, the
+       early clock-to-output and count the port load twice
+   * - SDC
+     - fail
+     - func views equal sign-off; shift views off by 1.4 ps (setup SS),
+       10.6 ps (hold SS: +16.2 fresh, +5.6 sign-off), 1.6 ps and 4.8 ps (FF),
+       because the scripts of 36f261e leave the gated registers untimed in
+       shift
+
+Release run
+-----------
+
+``signoff run signoff/tpf.toml -j 4 --release`` on the same build, from
+commit 00384e9 (runs/signoff.csv committed), had started at 14:43 and not
+ended when this record was written.
