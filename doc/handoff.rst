@@ -245,9 +245,11 @@ typical only, so every power and drop figure is an estimate.
 Figures of the last run
 -----------------------
 
-The figures below come from run R8, the release build, from its recorded
-sign-off run and from the project's own checks and ``make check-views`` on its
-database. R8 is not signed off.
+The figures below come from run R8, from its recorded sign-off run and from
+the project's own checks and ``make check-views`` on its database. Run R9,
+the release build, repeats every one of them within 0.1 ps or one cell,
+except shift hold, which R9 meets (+5.6 ps at SS, +0.7 ps at FF), and its
+recorded sign-off run ends SIGNOFF PASS (runs/r9_release.rst).
 
 .. list-table:: Mean clock arrival at the port registers, sign-off run of R8
    :header-rows: 1
@@ -353,29 +355,28 @@ the processor's own grid and package adds to the block's.
 Known limitations
 -----------------
 
-The block is not signed off. The open items of the sign-off run stand in
+The recorded sign-off run of the release build R9 passed every check. The
+project's own checks of the Liberty and shift SDC views fail and stand in
 ``signoff/pending``, and the weaknesses of the design in
 :doc:`design_review`, section Weaknesses found while building.
 
-.. list-table:: Open items of R8
+.. list-table:: Open items of R9
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
-   * - shift hold
-     - Hold in shift misses by 3.2 ps at SS on one endpoint, from the input
-       mesh_miss_addr[31]. The tester should drive that input in shift at
-       least 3.2 ps after the mean scan_clk arrival, or shift at a corner
-       faster than SS; setup in shift has 687 ps to spare.
    * - timing model
      - The Liberty model is optimistic at the ports against the flat timing,
        so the top level must be signed off with the flat netlist, the SPEF and
        the SDC views, and the model serves only for planning.
    * - shift constraints
      - The shift views count the scan port budgets from the register nearest
-       the mean scan_clk arrival, which each reader measures again, so shift
-       slacks move by up to 19 ps against a 4 ns budget.
+       the mean scan_clk arrival. The views were written by sessions that
+       read the kit's clock gates with their when condition, which leaves the
+       registers behind a gate untimed in shift, so they name another
+       register than sign-off's, and shift slacks read in a fresh session
+       move by up to 10.6 ps (R9) against a 4 ns budget.
 
 .. list-table:: Weaknesses of the design
    :header-rows: 1

@@ -4,18 +4,25 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block as built by run R8 from the RTL frozen at a712f04.
-It is not signed off. The views are committed in ``views/``, and
-``views/MANIFEST`` gives the size and SHA-256 of the GDS and the netlist,
-which are not committed, and the commit that built them (a825243).
+Release 1.0 is the block as built by run R9 from the RTL frozen at a712f04.
+Its recorded sign-off run ends SIGNOFF PASS. The views are committed in
+``views/``, and ``views/MANIFEST`` gives the size and SHA-256 of the GDS and
+the netlist, which are not committed, and the commit that built them
+(36f261e).
 
-R8 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of a825243
-from an empty build folder, on the flow's 8 threads: 2 hours 50 minutes to
-the views, while trial runs shared the machine. The make was stopped once its
-sign-off run had begun; the views were committed (36a2ce6, which changes no
-flow input), and the recorded sign-off run and ``make own-checks`` were run on
-the same build, then ``runs/signoff.csv`` was committed (facd5e9) and the
-release run judged the same build.
+R9 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 36f261e
+from an empty build folder, on the flow's 8 threads: 3 hours 7 minutes to
+the views, while run R10 shared the machine. The make was stopped once its
+sign-off run had begun; the views were committed (ba87f3d, which leaves the
+flow as in 36f261e), the recorded sign-off run and ``make own-checks`` were
+run on the same build, ``runs/signoff.csv`` was committed (00384e9) and the
+release run judged the same build. Its record is ``runs/r9_release.rst``.
+R9's figures equal R8's below within 0.1 ps or one cell, except shift hold:
++5.6 ps at SS, +4.2 ps at TT and +0.7 ps at FF, where R8 missed by 3.2 ps.
+The sections below give R8, the previous build of this release.
+
+The detail of R8
+----------------
 
 Verdict
 ~~~~~~~
