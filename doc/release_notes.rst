@@ -5,7 +5,9 @@ Release 1.0
 -----------
 
 Release 1.0 is the block as built by run R9 from the RTL frozen at a712f04.
-Its recorded sign-off run ends SIGNOFF PASS. The views are committed in
+Its recorded sign-off run and its release run (``--release``, 29 checks
+passed) end SIGNOFF PASS. The project's own checks of the Liberty and shift
+SDC views fail, as listed in ``signoff/pending``. The views are committed in
 ``views/``, and ``views/MANIFEST`` gives the size and SHA-256 of the GDS and
 the netlist, which are not committed, and the commit that built them
 (36f261e).

@@ -200,5 +200,6 @@ Release run
 -----------
 
 ``signoff run signoff/tpf.toml -j 4 --release`` on the same build, from
-commit 00384e9 (runs/signoff.csv committed), had started at 14:43 and not
-ended when this record was written.
+commit 00384e9 (runs/signoff.csv committed), ends SIGNOFF PASS: 29 checks
+pass, rebuilt and record among them, and lock, frozen, antenna, levels and
+faults are not applicable. It took 39 minutes (2,367 s).
