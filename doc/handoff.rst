@@ -38,7 +38,10 @@ manifest gives their size and SHA-256 and the commit that built them.
      - abstract with signal pins, supply pins and obstructions
    * - ``tpf_SS.lib``, ``tpf_FF.lib``
      - yes
-     - timing model at SS (0.63 V, 100 C) and FF, one corner a file
+     - late timing model at SS (0.63 V, 100 C) and FF, one corner a file
+   * - ``tpf_SS_early.lib``, ``tpf_FF_early.lib``
+     - yes
+     - early timing model at SS and FF, read with ``-min`` beside the late one
    * - ``tpf_func_SS.sdc``, ``tpf_func_FF.sdc``, ``tpf_shift_SS.sdc``,
        ``tpf_shift_FF.sdc``
      - yes
@@ -76,9 +79,13 @@ runs three checks on the views of the build folder.
        the flat netlist with its SPEF is timed under the same constraints. The
        clock tree paths must lie within 1 ps of the flat design's earliest and
        latest sink arrival, and every port slack within 5 ps of the flat one.
-       The model is timed with the 5% derates, as a larger design applies
-       them. The 5 ps allow for the interpolation of the model's load tables
-       and are a fifth of the smallest setup uncertainty (25 ps).
+       The model session reads the late model with ``-max`` and the early
+       one with ``-min``, applies the 5% derates to its own cells and 1.0 to
+       the block. A port whose net reaches no cell (``ahb_htrans[0]``, which
+       the AHB-Lite slave does not read) is untimed in both sessions. The
+       5 ps allow for the interpolation of the model's load tables and the
+       wire between a port and its driver, and are a fifth of the smallest
+       setup uncertainty (25 ps).
    * - SDC
      - A fresh OpenROAD session reads the netlist, the SPEF and each written
        SDC with plain ``read_sdc``. Its worst setup and hold slack at SS and
@@ -130,12 +137,19 @@ at most 350 ps. The controller and the mesh stop must balance their own
 launch and capture clocks against the mean arrival at the block's port
 registers, because every port budget counts from that arrival.
 
-The timing model is nominal, because ``write_timing_model`` leaves out the
-derates of the constraints (a model written with them reset to 1.0 is the
-same file). A reader that applies the 5% early and late derates to the block,
-as to any cell, gets the flat design's clock tree paths and, within 17 ps, its
-clock-to-output delays. The setup and hold arcs carry no derate, and the one
-clock-to-output table also serves hold, so the model is optimistic there.
+The timing models carry the block's derates. ``write_timing_model`` gives
+their ports, arcs and output load tables; flow/views_liberty.tcl then writes
+every number from the flat timing of the routed block with the 5% early and
+late derates (10% on the macros): each setup and hold check, the earliest and
+latest clock tree path, and the late (``tpf_CORNER.lib``) and early
+(``tpf_CORNER_early.lib``) clock-to-output, each table moved to the derated
+arrival with its load part scaled by the derate. A larger design reads both
+files of a corner, the late one with ``read_liberty -max`` and the early one
+with ``-min``, and sets a derate of 1.0 on the block's instances, for example
+``set_timing_derate -early -cell_delay 1.0 [get_cells u_tpf*]`` and the same
+with ``-late``. A reader that derates the block again is pessimistic by 5%
+on both sides. A reader that takes the late file alone gets hold at the
+outputs optimistic by up to about 110 ps at SS.
 
 .. list-table:: Port budgets
    :header-rows: 1

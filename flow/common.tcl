@@ -15,6 +15,30 @@ set corner_files {slow SS fast FF}
 if {[llength $::corners] > 1} {
   define_corners {*}$::corners
 }
+# clock gates timed in shift
+# The kit's clock gates carry 'when : "(ENA) + (!ENA * SE)"' on their clock
+# arcs. With SE held at 1 in shift, OpenSTA then passes no edge through a
+# gate, so every register behind one went untimed in shift: hold repair and
+# the mean scan_clk arrival left them out, and the shift views' reference
+# registers differed from sign-off's. Sign-off times them, and so does each
+# session here: it reads a copy of the sequential library without that
+# condition, written to a temporary file and removed once read.
+proc read_sequential_liberty {option path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    error "$path: no clock gate arc with the when condition on ENA and SE"
+  }
+  set out [file tempfile copy /tmp/tpf_[file tail $path]]
+  puts -nonewline $out $text
+  close $out
+  read_liberty {*}$option $copy
+  file delete $copy
+  puts "read [file tail $path] without the when condition of $count clock gate arcs"
+}
+
 foreach corner $::corners {
   set process [dict get $corner_files $corner]
   set option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
@@ -22,7 +46,7 @@ foreach corner $::corners {
     read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_sequential_liberty $option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   }
   foreach name $macro_names {

@@ -700,17 +700,17 @@ report_slack
 
 if {$mode eq "shift" && $pass == 2} {
   # shift hold at the ports, second pass
-  # In run R8 sign-off read shift hold at SS of -3.2 ps from mesh_miss_addr[31]
-  # into u_ingress/input_addr[31], where this extraction of the same route
-  # reads +5.8 ps: the port budgets count from the mean scan_clk arrival,
-  # which each reader measures for itself (a fresh session on the SDC views
-  # read +16.2 ps). A hold margin of 10 ps on every endpoint took 1,289 hold
-  # buffers, mostly on chain links, so here the port budgets alone are taken
-  # 15 ps tighter, as in flow/groute_shift.tcl.
-  set reference [lindex [array get ::clock_arrival::chosen scan_clk,*] 1]
-  if {$reference eq ""} {
-    error "no reference pin of scan_clk from constraints/shift.sdc"
-  }
+  # The port budgets count from the register nearest the mean scan_clk
+  # arrival, which constraints/shift.sdc chooses when it is read. Sign-off
+  # reads it in a session of one corner, after the extraction, so it
+  # chooses the register on extracted timing at that corner alone; this
+  # session read the SDC before any parasitics, with both corners. In run R10
+  # the register chosen here was later than sign-off's: this pass read
+  # +5.5 ps at SS against budgets 15 ps tighter, and sign-off -0.4 ps at
+  # mesh_miss_addr[36]. The register is therefore chosen again here on the
+  # extraction, once for each corner as a session of that corner alone
+  # chooses it, and hold is repaired against each in turn, with the budgets
+  # 10 ps tighter.
   set inputs {}
   foreach port [all_inputs] {
     set name [get_name $port]
@@ -718,12 +718,30 @@ if {$mode eq "shift" && $pass == 2} {
     lappend inputs $port
   }
   set outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_name $port]] ? [continue] : $port}}]
-  set_input_delay -clock scan_clk -reference_pin $reference -min -15 $inputs
-  set_output_delay -clock scan_clk -reference_pin $reference -min -15 $outputs
+  lassign [::clock_arrival::measure scan_clk] name sinks means
+  if {![dict size $means]} {
+    error "no scan_clk arrival at any register on the extraction"
+  }
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+  foreach corner [dict keys $means] {
+    set ranked {}
+    dict for {pin times} $sinks {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+      error "no register takes a rising scan_clk at corner $corner"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label reference
+    puts [format "shift hold budgets at %s: reference %s, %.1f ps from the mean" $corner $label [expr {$offset * 1e12}]]
+    set_input_delay -clock scan_clk -reference_pin $reference -min -10 $inputs
+    set_output_delay -clock scan_clk -reference_pin $reference -min -10 $outputs
+    report_slack
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+    report_slack
+  }
   set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  report_slack
 } elseif {$mode eq "shift"} {
   # clk_mc trim
   # The routed clk_mc tree of run R6 came out 33 ps below the placement
@@ -770,6 +788,39 @@ if {$mode eq "shift" && $pass == 2} {
 } elseif {$pass == 2} {
   # second pass: sizing alone, in rounds timed on the extraction of the first
   # pass's route, and hold repair where cells changed or hold is missed
+  # This session has no shift budgets, so the buffers between the functional
+  # ports and the logic, which carry the shift hold repair of the session
+  # before, are kept as they are: a smaller input buffer would give back the
+  # hold that shift asked of it.
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(clk_|scan_|test_mode)} $name] || [$bterm getNet] eq "NULL"} continue
+    set todo [list [$bterm getNet]]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [dict exists $kept [$inst getName]]} continue
+        dict set kept [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "port buffers kept in the functional sizing: [dict size $kept]"
+  if {![dict size $kept]} {
+    error "no buffer found between the functional ports and the logic"
+  }
+  foreach inst [dict values $kept] {
+    $inst setDoNotTouch 1
+  }
   # Rounds go on to 5 ps of slack: on a trial of this pass, the legal
   # placement and route of the 76 resized cells took 5.0 ps of the +4.4 ps
   # that the rounds reached (-0.6 ps extracted after routing).
@@ -794,6 +845,9 @@ if {$mode eq "shift" && $pass == 2} {
     repair_timing -hold -hold_margin 3 -max_buffer_percent 5
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  }
+  foreach inst [dict values $kept] {
+    $inst setDoNotTouch 0
   }
 } else {
   # repair

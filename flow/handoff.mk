@@ -20,7 +20,7 @@ check-liberty: check-liberty-SS check-liberty-FF
 check-liberty-%:
 	mkdir -p $(HANDOFF_DIR)
 	TPF_CORNER=$* $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/flat_$*.log scripts/liberty_flat.tcl
-	TPF_CORNER=$* TPF_LIBRARY=$(HANDOFF_VIEWS)/tpf_$*.lib $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/model_$*.log scripts/liberty_model.tcl
+	TPF_CORNER=$* TPF_LIBRARY=$(HANDOFF_VIEWS)/tpf_$*.lib TPF_EARLY_LIBRARY=$(HANDOFF_VIEWS)/tpf_$*_early.lib $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/model_$*.log scripts/liberty_model.tcl
 	python3 scripts/check_liberty.py $(HANDOFF_VIEWS)/tpf_$*.lib $(HANDOFF_DIR)/flat_$*.tsv $(HANDOFF_DIR)/model_$*.tsv
 
 HANDOFF_SDC = func_SS func_FF shift_SS shift_FF
@@ -63,7 +63,7 @@ check-views-cases:
 	@echo "check-views-cases: every check failed on its bad case"
 
 # commit-ready views, copied from the build with a manifest of what stays out
-RELEASE_FILES = tpf.lef tpf_SS.lib tpf_FF.lib tpf_func_SS.sdc tpf_func_FF.sdc tpf_shift_SS.sdc tpf_shift_FF.sdc tpf_scan_chains.txt skew_schedule.rst
+RELEASE_FILES = tpf.lef tpf_SS.lib tpf_FF.lib tpf_SS_early.lib tpf_FF_early.lib tpf_func_SS.sdc tpf_func_FF.sdc tpf_shift_SS.sdc tpf_shift_FF.sdc tpf_scan_chains.txt skew_schedule.rst
 
 release-views: $(addprefix $(TPF_VIEWS)/,$(RELEASE_FILES) tpf.gds tpf.v)
 	mkdir -p views

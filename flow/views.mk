@@ -10,7 +10,7 @@ TPF_STREAM_FILES = $(TPF_PLATFORM)/KLayout/asap7.lyt \
 
 gds: $(TPF_BUILD)/final.gds
 
-views: $(addprefix $(TPF_VIEWS)/,tpf.gds tpf.lef tpf_SS.lib tpf_FF.lib tpf.v tpf.spef tpf_func_SS.sdc tpf_func_FF.sdc tpf_shift_SS.sdc tpf_shift_FF.sdc tpf_scan_chains.txt skew_schedule.rst)
+views: $(addprefix $(TPF_VIEWS)/,tpf.gds tpf.lef tpf_SS.lib tpf_FF.lib tpf_SS_early.lib tpf_FF_early.lib tpf.v tpf.spef tpf_func_SS.sdc tpf_func_FF.sdc tpf_shift_SS.sdc tpf_shift_FF.sdc tpf_scan_chains.txt skew_schedule.rst)
 
 # stream out
 $(TPF_BUILD)/final.gds: $(TPF_BUILD)/final.def flow/gds.py $(TPF_STREAM_FILES)
@@ -33,8 +33,14 @@ $(TPF_VIEWS)/tpf.spef: $(TPF_BUILD)/final.odb flow/views_spef.tcl $(TPF_PLATFORM
 	mkdir -p $(TPF_VIEWS)
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/views_spef.log flow/views_spef.tcl
 
-$(TPF_VIEWS)/tpf_%.lib: $(TPF_BUILD)/final.odb $(TPF_VIEWS)/tpf.spef flow/views_liberty.tcl flow/common.tcl constraints/func.sdc
+# One session a corner writes the late and the early model.
+TPF_LIBERTY_CORNERS = SS FF
+
+$(TPF_LIBERTY_CORNERS:%=$(TPF_VIEWS)/tpf_%.lib): $(TPF_VIEWS)/tpf_%.lib: $(TPF_BUILD)/final.odb $(TPF_VIEWS)/tpf.spef flow/views_liberty.tcl flow/common.tcl constraints/func.sdc
 	TPF_CORNER=$* $(TPF_OPENROAD) -log $(TPF_BUILD)/views_liberty_$*.log flow/views_liberty.tcl
+
+$(TPF_LIBERTY_CORNERS:%=$(TPF_VIEWS)/tpf_%_early.lib): $(TPF_VIEWS)/tpf_%_early.lib: $(TPF_VIEWS)/tpf_%.lib
+	test -s $@
 
 # The constraints are written out by the timer rather than copied, because
 # the committed files source procedures of the sign-off installation and

@@ -2,9 +2,8 @@ import re
 import sys
 from pathlib import Path
 
-# The model's clock tree paths are written without the 5% early and late
-# derates of the constraints, which the flat arrivals carry.
-DERATE = {"min_clock_tree_path": 0.95, "max_clock_tree_path": 1.05}
+# The model's clock tree paths carry the derates, as the flat arrivals do.
+TREE_PATHS = ("min_clock_tree_path", "max_clock_tree_path")
 CLOCK_TOLERANCE_PS = 1.0
 PORT_TOLERANCE_PS = 5.0
 
@@ -45,7 +44,7 @@ for number, line in enumerate(Path(library_path).read_text().splitlines(), 1):
     elif match := re.match(r"\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(", line):
         table = match[1]
     elif match := re.match(r'\s*values\("([^"]*)"\);', line):
-        if kind in DERATE and table == "cell_rise":
+        if kind in TREE_PATHS and table == "cell_rise":
             tree[(pin, kind)] = float(match[1].split(",")[0])
 if not tree:
     fail(f"{library_path} has no clock tree paths")
@@ -77,16 +76,16 @@ if failures:
     finish()
 
 # clock latencies
-print(f"{'clock':9} {'path':20} {'model (ps)':>11} {'derated':>9} {'flat (ps)':>10}")
+print(f"{'clock':9} {'path':20} {'model (ps)':>11} {'flat (ps)':>10}")
 for name, paths in sorted(flat_clocks.items()):
     for kind, flat in paths.items():
         if (name, kind) not in tree:
             fail(f"the model has no {kind} for {name}")
             continue
-        derated = tree[(name, kind)] * DERATE[kind]
-        print(f"{name:9} {kind:20} {tree[(name, kind)]:11.1f} {derated:9.1f} {flat:10.1f}")
-        if abs(derated - flat) > CLOCK_TOLERANCE_PS:
-            fail(f"{name} {kind}: model {tree[(name, kind)]:.2f} ps derated to {derated:.2f} ps, flat {flat:.2f} ps")
+        model = tree[(name, kind)]
+        print(f"{name:9} {kind:20} {model:11.1f} {flat:10.1f}")
+        if abs(model - flat) > CLOCK_TOLERANCE_PS:
+            fail(f"{name} {kind}: model {model:.2f} ps, flat {flat:.2f} ps")
 
 # port budgets: the same constraints on the model and on the flat design
 checks = ["setup rise", "setup fall", "hold rise", "hold fall"]

@@ -1,8 +1,8 @@
 # Input and output delays are taken from the clock pins of the block rather
 # than from the mean arrival at its port registers, so that the flat design
 # and the timing model are held to the same text. Drivers are left out, as
-# when the model was written. The model keeps the general 5% derates, as a
-# larger design applies them to every cell, the block included.
+# when the model was written. A larger design applies the general 5%
+# derates to its own cells, and 1.0 to the block, whose models carry its own.
 proc read_view_constraints {path ports_only} {
   set kept {}
   foreach line [split [string map [list "\\\n" " "] [read [open $path]]] \n] {
@@ -22,9 +22,14 @@ proc write_port_slacks {output} {
   set file [open $output a]
   foreach port [concat [all_inputs] [all_outputs]] {
     set pin [sta::get_port_pin $port]
+    # A port whose net reaches no cell pin has no path: OpenSTA still gives
+    # its pin a slack (minus the input delay), which is read as untimed. The
+    # net of a port carries its name.
+    set net [get_nets -quiet [get_full_name $port]]
+    set connected [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
     set values {}
     foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      set value [get_property $pin $property]
+      set value [expr {$connected ? [get_property $pin $property] : ""}]
       lappend values [expr {$value eq "" || [string match *INF* $value] || abs($value) > 1e20 ? "none" : [format %.3f [expr {$value / $picosecond}]]}]
     }
     puts $file "port\t[get_full_name $port]\t[get_property $port direction]\t[join $values \t]"
