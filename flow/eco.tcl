@@ -702,27 +702,40 @@ if {$mode eq "shift" && $pass == 2} {
   # shift hold at the ports, second pass
   # The port budgets count from the register nearest the mean scan_clk
   # arrival, which constraints/shift.sdc chooses when it is read. Sign-off
-  # reads it in a session of one corner, after the extraction, so it
-  # chooses the register on extracted timing at that corner alone; this
-  # session read the SDC before any parasitics, with both corners. In run R10
-  # the register chosen here was later than sign-off's: this pass read
-  # +5.5 ps at SS against budgets 15 ps tighter, and sign-off -0.4 ps at
-  # mesh_miss_addr[36]. The register is therefore chosen again here on the
-  # extraction, once for each corner as a session of that corner alone
-  # chooses it, and hold is repaired against each in turn, with the budgets
-  # 10 ps tighter.
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_name $port]
-    if {$name in {clk_mc clk_mesh clk_fab scan_clk scan_en test_mode} || [string match scan_in* $name]} continue
-    lappend inputs $port
-  }
-  set outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_name $port]] ? [continue] : $port}}]
+  # reads it in a session of one corner after the extraction, so at each
+  # corner it chooses the register nearest that corner's mean on extracted
+  # timing. This session read the SDC before any parasitics, with both
+  # corners, and in run R10 it read +5.5 ps at SS against budgets 15 ps
+  # tighter where sign-off read -0.4 ps at mesh_miss_addr[36]. Timed on R10's
+  # sign-off extraction, a session of both corners chose another register
+  # than sign-off's at SS, 8.6 ps later, and the register chosen here at SS
+  # gave sign-off's -0.4 ps. One reference serves both corners here, and
+  # hold repaired against sign-off's register at SS took 346 buffers, since
+  # that register lies 37 ps early at FF. The register nearest the mean at
+  # both corners is therefore chosen again on the extraction, and the budgets
+  # are tightened by 10 ps and by how much later (inputs) or earlier
+  # (outputs) it is clocked at any corner than the register that a session
+  # of that corner alone chooses.
   lassign [::clock_arrival::measure scan_clk] name sinks means
   if {![dict size $means]} {
     error "no scan_clk arrival at any register on the extraction"
   }
-  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set reference [lindex [at_mean_arrival scan_clk] end]
+  proc rising_at {pin corner side} {
+    set found {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+      lassign $key clock at edge
+      if {$clock eq "scan_clk" && $at eq $corner && $edge eq "rise"} {
+        lappend found $time
+      }
+    }
+    if {![llength $found]} {
+      error "no rising scan_clk arrival at [sta::get_full_name $pin] at corner $corner"
+    }
+    return [tcl::mathfunc::$side {*}$found]
+  }
+  set input_shift 0.0
+  set output_shift 0.0
   foreach corner [dict keys $means] {
     set ranked {}
     dict for {pin times} $sinks {
@@ -733,15 +746,41 @@ if {$mode eq "shift" && $pass == 2} {
     if {![llength $ranked]} {
       error "no register takes a rising scan_clk at corner $corner"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label reference
-    puts [format "shift hold budgets at %s: reference %s, %.1f ps from the mean" $corner $label [expr {$offset * 1e12}]]
-    set_input_delay -clock scan_clk -reference_pin $reference -min -10 $inputs
-    set_output_delay -clock scan_clk -reference_pin $reference -min -10 $outputs
-    report_slack
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 2
-    report_slack
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label own
+    set later [expr {[rising_at $reference $corner min] - [rising_at $own $corner min]}]
+    set earlier [expr {[rising_at $own $corner max] - [rising_at $reference $corner max]}]
+    puts [format "shift reference at %s alone: %s; %s launches %.1f ps later and captures %.1f ps earlier" \
+      $corner $label [sta::get_full_name $reference] [expr {$later * 1e12}] [expr {$earlier * 1e12}]]
+    set input_shift [expr {max($input_shift, $later)}]
+    set output_shift [expr {max($output_shift, $earlier)}]
   }
+  set input_budget [expr {-10.0 - $input_shift * 1e12}]
+  set output_budget [expr {-10.0 - $output_shift * 1e12}]
+  puts [format "shift hold budgets against %s: inputs %.1f ps, outputs %.1f ps" [sta::get_full_name $reference] $input_budget $output_budget]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name in {clk_mc clk_mesh clk_fab scan_clk scan_en test_mode} || [string match scan_in* $name]} continue
+    lappend inputs $port
+  }
+  set outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_name $port]] ? [continue] : $port}}]
+  set_input_delay -clock scan_clk -reference_pin $reference -min $input_budget $inputs
+  set_output_delay -clock scan_clk -reference_pin $reference -min $output_budget $outputs
+  report_slack
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
   set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  report_slack
+  # the buffers added here, which the functional session keeps as they are
+  set added [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}}]
+  set file [open $build/eco_shift2_added.txt w]
+  puts $file [join $added \n]
+  close $file
+  puts "shift hold buffers added: [llength $added]"
 } elseif {$mode eq "shift"} {
   # clk_mc trim
   # The routed clk_mc tree of run R6 came out 33 ps below the placement
@@ -788,51 +827,36 @@ if {$mode eq "shift" && $pass == 2} {
 } elseif {$pass == 2} {
   # second pass: sizing alone, in rounds timed on the extraction of the first
   # pass's route, and hold repair where cells changed or hold is missed
-  # This session has no shift budgets, so the buffers between the functional
-  # ports and the logic, which carry the shift hold repair of the session
-  # before, are kept as they are: a smaller input buffer would give back the
-  # hold that shift asked of it.
+  # This session has no shift budgets, so the hold buffers that the shift
+  # session added at the ports are kept as they are.
+  set file [open $build/eco_shift2_added.txt]
   set kept {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(clk_|scan_|test_mode)} $name] || [$bterm getNet] eq "NULL"} continue
-    set todo [list [$bterm getNet]]
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    while {[llength $todo]} {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [dict exists $kept [$inst getName]]} continue
-        dict set kept [$inst getName] $inst
-        foreach other [$inst getITerms] {
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend todo [$other getNet]
-          }
-        }
-      }
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$build/eco_shift2_added.txt names $name, which is not in the design"
     }
-  }
-  puts "port buffers kept in the functional sizing: [dict size $kept]"
-  if {![dict size $kept]} {
-    error "no buffer found between the functional ports and the logic"
-  }
-  foreach inst [dict values $kept] {
+    lappend kept $inst
     $inst setDoNotTouch 1
   }
+  close $file
+  puts "shift hold buffers kept in the functional sizing: [llength $kept]"
   # Rounds go on to 5 ps of slack: on a trial of this pass, the legal
   # placement and route of the 76 resized cells took 5.0 ps of the +4.4 ps
   # that the rounds reached (-0.6 ps extracted after routing).
+  # Rounds stop when one gains less than 0.1 ps.
   set changed 0
   for {set round 1} {$round <= 10} {incr round} {
-    if {[sta::worst_slack -max -corner slow] >= 5.0} break
+    set slack [sta::worst_slack -max -corner slow]
+    if {$slack >= 5.0} break
     repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 4 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     set changed 1
     read_extraction
     puts "second pass, setup sizing round $round, timed on the extraction:"
     report_slack
+    if {[sta::worst_slack -max -corner slow] < $slack + 0.1} break
   }
   set hold [sta::worst_slack -min]
   unset_case_analysis [get_ports scan_en]
@@ -846,7 +870,7 @@ if {$mode eq "shift" && $pass == 2} {
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   }
-  foreach inst [dict values $kept] {
+  foreach inst $kept {
     $inst setDoNotTouch 0
   }
 } else {
