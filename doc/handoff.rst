@@ -149,7 +149,7 @@ with ``-min``, and sets a derate of 1.0 on the block's instances, for example
 ``set_timing_derate -early -cell_delay 1.0 [get_cells u_tpf*]`` and the same
 with ``-late``. A reader that derates the block again is pessimistic by 5%
 on both sides. A reader that takes the late file alone gets hold at the
-outputs optimistic by up to about 110 ps at SS.
+outputs optimistic by up to about 110 ps at SS (measured on R8).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -259,13 +259,11 @@ typical only, so every power and drop figure is an estimate.
 Figures of the last run
 -----------------------
 
-The figures below come from run R8, from its recorded sign-off run and from
-the project's own checks and ``make check-views`` on its database. Run R9,
-the release build, repeats every one of them within 0.1 ps or one cell,
-except shift hold, which R9 meets (+5.6 ps at SS, +0.7 ps at FF), and its
-recorded sign-off run ends SIGNOFF PASS (runs/r9_release.rst).
+The figures below come from run R11, the release build, from its recorded
+sign-off run and from the project's own checks and ``make check-views`` on
+its database (runs/r11_release.rst).
 
-.. list-table:: Mean clock arrival at the port registers, sign-off run of R8
+.. list-table:: Mean clock arrival at the port registers, sign-off run of R11
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -274,31 +272,62 @@ recorded sign-off run ends SIGNOFF PASS (runs/r9_release.rst).
      - TT (ps)
      - FF (ps)
    * - clk_mc
-     - 304.7
-     - 238.2
-     - 202.4
+     - 304.4
+     - 238.5
+     - 203.0
    * - clk_mesh
-     - 132.5
-     - 98.8
-     - 80.6
+     - 132.2
+     - 98.6
+     - 80.5
    * - clk_fab
-     - 155.4
-     - 118.5
-     - 98.7
+     - 154.7
+     - 117.9
+     - 98.4
    * - scan_clk, shift
-     - 462.5
-     - 364.1
-     - 311.3
+     - 460.3
+     - 362.7
+     - 310.5
 
 Every port budget counts from these arrivals, which include the BUFx2 cell
 that drives each clock port in the sign-off run. At SS with the derates the
-clk_mc sinks lie from 270.9 ps early to 349.0 ps late
-(scripts/check_clocks.tcl), all 12,584 inside the window of 270 to 350 ps.
-clk_mesh lies from 105 to 153 ps and clk_fab from 125 to 178 ps. The port
-registers of each domain lie within 32.8 ps (clk_mc), 14.3 ps (clk_mesh) and
-24.8 ps (clk_fab) of each other.
+clk_mc sinks lie from 272.7 ps early to 349.0 ps late
+(scripts/check_clocks.tcl), all 12,584 inside the window of 270 to 350 ps,
+and the eight macro clock pins from 332.9 to 346.8 ps late. clk_mesh lies
+from 105.1 to 152.7 ps and clk_fab from 124.3 to 176.3 ps. The port
+registers of each domain lie within 28.6 ps (clk_mc), 13.8 ps (clk_mesh) and
+25.2 ps (clk_fab) of each other.
 
-.. list-table:: Scan chains, views of R8
+.. list-table:: Clock insertion delay from the port, timing models of R11
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS, earliest to latest (ps)
+     - FF, earliest to latest (ps)
+     - Limit
+   * - clk_mc
+     - 268.2 to 343.0
+     - 179.0 to 233.4
+     - 270 to 350 ps at SS with the derates, measured with the port's
+       BUFx2 driver
+   * - clk_mesh
+     - 84.7 to 129.5
+     - 56.0 to 82.9
+     - at most 350 ps
+   * - clk_fab
+     - 103.8 to 153.4
+     - 70.9 to 103.5
+     - none
+
+The timing models time the clock tree from the pin with no driving cell,
+while scripts/check_clocks.tcl reads the constraints, which drive each clock
+port with BUFx2. The earliest clk_mc sink reads 268.2 ps in the model (and in
+the flat session that the Liberty check compares it with) and 272.7 ps in
+the clock check; the driving cell is the likely cause of the difference,
+which has not been measured on its own. A top level that drives the clock pin
+harder than a BUFx2 must check the window with its own driver.
+
+.. list-table:: Scan chains, views of R11
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -319,7 +348,7 @@ registers of each domain lie within 32.8 ps (clk_mc), 14.3 ps (clk_mesh) and
      - 737
      - inverted
 
-.. list-table:: Power and static drop at SS, sign-off run of R8
+.. list-table:: Power and static drop at SS, sign-off run of R11
    :header-rows: 1
    :widths: 50 25 25
 
@@ -328,7 +357,7 @@ registers of each domain lie within 32.8 ps (clk_mc), 14.3 ps (clk_mesh) and
      - Twelve instances
    * - workload power, all
      - 49.3 mW
-     - 591 mW
+     - 592 mW
    * - of which macros, as the power analysis counts them
      - 36.2 mW
      - 435 mW
@@ -342,7 +371,7 @@ registers of each domain lie within 32.8 ps (clk_mc), 14.3 ps (clk_mesh) and
 Both drops peak at the replay buffer in the middle of the core. The drop of
 the processor's own grid and package adds to the block's.
 
-.. list-table:: View checks on R8
+.. list-table:: View checks on R11
    :header-rows: 1
    :widths: 14 14 72
 
@@ -354,43 +383,45 @@ the processor's own grid and package adds to the block's.
      - outline, signal pins by edge and layer, supply straps and the
        obstructions of M1 to M7 agree with the GDS
    * - Liberty
-     - fail
-     - 5,014 items at SS and 4,996 at FF lie outside the tolerance, with the
-       model's port slacks larger than flat, as on R3 to R7 (inputs, output
-       hold and the reset bounds that ignore clock latency)
+     - pass
+     - 5,018 port slacks compared at SS and at FF; the largest difference
+       from flat is 4.1 ps (setup, ``mc_md_wdata[60]``) and 3.7 ps (hold),
+       within the 5 ps tolerance; clock tree paths within 0.1 ps
    * - SDC
-     - fail
-     - The functional views give the sign-off run's worst setup and hold
-       slacks at SS and FF within 0.1 ps. The shift views differ by 1.4 ps
-       (setup at SS), 19.4 ps (hold at SS), 1.6 ps (setup at FF) and 4.8 ps
-       (hold at FF), because each reader measures its own mean scan_clk
-       arrival.
+     - pass
+     - A fresh session on the netlist, the SPEF and each view gives the
+       sign-off run's worst setup and hold slacks at SS and FF in both modes
+       within 0.1 ps: func +5.1 / +8.8 ps (SS) and +280.6 / +4.1 ps (FF),
+       shift +686.7 / +3.8 ps (SS) and +801.8 / +3.8 ps (FF)
 
 Known limitations
 -----------------
 
-The recorded sign-off run of the release build R9 passed every check. The
-project's own checks of the Liberty and shift SDC views fail and stand in
-``signoff/pending``, and the weaknesses of the design in
-:doc:`design_review`, section Weaknesses found while building.
+The recorded sign-off run and the release run of the release build R11
+passed every check, and the project's own checks, the view checks among
+them, pass; ``signoff/pending`` lists nothing. The weaknesses of the design
+in :doc:`design_review`, section Weaknesses found while building, remain, and
+two properties of the views bear on integration.
 
-.. list-table:: Open items of R9
+.. list-table:: Limits of the views
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Effect on integration
    * - timing model
-     - The Liberty model is optimistic at the ports against the flat timing,
-       so the top level must be signed off with the flat netlist, the SPEF and
-       the SDC views, and the model serves only for planning.
+     - The model agrees with flat timing within 5 ps at the ports when it is
+       read as stated in Clocks, late model with ``-max``, early with
+       ``-min`` and a derate of 1.0 on the block. The macros' Liberty views
+       are typical only, so every path through a macro is an estimate.
    * - shift constraints
-     - The shift views count the scan port budgets from the register nearest
-       the mean scan_clk arrival. The views were written by sessions that
-       read the kit's clock gates with their when condition, which leaves the
-       registers behind a gate untimed in shift, so they name another
-       register than sign-off's, and shift slacks read in a fresh session
-       move by up to 10.6 ps (R9) against a 4 ns budget.
+     - The shift views count the port budgets from the register nearest the
+       mean scan_clk arrival, which each corner's session chooses on its own
+       extracted timing (``u_ingress/g_entry[5].addr[24]`` at SS and
+       ``u_replay/return_offset[3]`` at FF in R11). A top-level session that
+       reads the block with other parasitics may choose another register,
+       and its shift slacks at the ports then move by that register's offset
+       (8.6 ps apart at SS on the ECO stage's extraction of R11).
 
 .. list-table:: Weaknesses of the design
    :header-rows: 1

@@ -4,24 +4,103 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the block as built by run R9 from the RTL frozen at a712f04.
-Its recorded sign-off run and its release run (``--release``, 29 checks
-passed) end SIGNOFF PASS. The project's own checks of the Liberty and shift
-SDC views fail, as listed in ``signoff/pending``. The views are committed in
-``views/``, and ``views/MANIFEST`` gives the size and SHA-256 of the GDS and
-the netlist, which are not committed, and the commit that built them
-(36f261e).
+Release 1.0 is the block as built by run R11 from the RTL frozen at a712f04.
+Its recorded sign-off run (28 checks passed) and its release run
+(``--release``, 29 checks passed, rebuilt and record among them) end SIGNOFF PASS, and every own check of the
+project passes, the checks of the Liberty and SDC views among them.
+``signoff/pending`` lists nothing. The views are committed in ``views/``, and
+``views/MANIFEST`` gives the size and SHA-256 of the GDS and the netlist,
+which are not committed, and the commit that built them (7fc3d13).
 
-R9 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 36f261e
-from an empty build folder, on the flow's 8 threads: 3 hours 7 minutes to
-the views, while run R10 shared the machine. The make was stopped once its
-sign-off run had begun; the views were committed (ba87f3d, which leaves the
-flow as in 36f261e), the recorded sign-off run and ``make own-checks`` were
-run on the same build, ``runs/signoff.csv`` was committed (00384e9) and the
-release run judged the same build. Its record is ``runs/r9_release.rst``.
-R9's figures equal R8's below within 0.1 ps or one cell, except shift hold:
-+5.6 ps at SS, +4.2 ps at TT and +0.7 ps at FF, where R8 missed by 3.2 ps.
-The sections below give R8, the previous build of this release.
+R11 is ``make signoff SIGNOFF_FLAGS=--record`` with ``TPF_THREADS=10`` on a
+clean checkout of 172f62d from an empty build folder: 2 hours 58 minutes to
+the views. During its first ECO pass the clone was moved to 7fc3d13, which
+differs from 172f62d only in the code of the ECO's second pass, and the
+second pass ran 7fc3d13's code. The make was stopped once its sign-off run
+had begun; the views were committed (2bb4ee3), the recorded sign-off run and
+the own checks were run on the same build, ``runs/signoff.csv`` was committed
+(dd39675) and the release run judged the same build. Its record is
+``runs/r11_release.rst``.
+
+Changes from R9
+~~~~~~~~~~~~~~~
+
+- Every session reads the sequential library without the clock gates' when
+  condition on ENA and SE. With SE held at 1 in shift, OpenSTA passed no edge
+  through a gate, so the registers behind gates were untimed in the project's
+  shift sessions, and the shift views counted the port budgets from another
+  register than sign-off's.
+- The Liberty models are written from the derated flat timing, with a late
+  model (``tpf_CORNER.lib``) and an early one (``tpf_CORNER_early.lib``) for
+  each corner; :doc:`handoff`, section Clocks, says how to read them.
+- The ECO's second pass repairs shift hold at the functional ports against
+  the register nearest the mean scan_clk arrival at both corners, chosen on
+  its extraction, with budgets tightened by 10 ps and by that register's
+  offset from the one each corner's sign-off session chooses (8.6 ps at SS).
+  R10, without this, missed shift hold by 0.4 ps at SS.
+
+.. list-table:: Figures of the release build, run R11
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Measured
+   * - setup slack, func, SS, TT and FF
+     - at least 0
+     - +5.1, +203.6 and +280.6 ps
+   * - setup slack, shift
+     - at least 0
+     - +686.7 ps at SS
+   * - hold slack, func, SS and FF
+     - at least 0
+     - +8.8 ps and +4.1 ps
+   * - hold slack, shift, SS and FF
+     - at least 0
+     - +3.8 ps and +3.8 ps
+   * - clk_mc insertion
+     - 270 to 350 ps at every sink
+     - none of 12,584 sinks outside, 272.7 to 349.0 ps
+   * - macro clock pins
+     - inside the window
+     - 332.9 to 346.8 ps
+   * - clk_mesh insertion
+     - at most 350 ps
+     - 105.1 to 152.7 ps
+   * - port-register skew
+     - at most 80 ps
+     - 28.6, 13.8 and 25.2 ps
+   * - clock pin slew at TT
+     - at most 60 ps
+     - 56.7 ps
+   * - slew
+     - at most 320 ps
+     - none over, worst 311.2 ps at SS
+   * - static IR drop
+     - at most 2% per rail
+     - 0.86% VDD, 1.09% VSS
+   * - DRC, LVS
+     - no marker beyond a stock block's
+     - 0 beyond stock, LVS clean
+   * - hold cells, SLVT share
+     - under 8% of cell area, at most 28% of cells
+     - 2.61%, 9.22%
+   * - power at SS, workload
+     - none
+     - 49.3 mW (macros 36.2 mW)
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20; 90% lines and branches
+     - 26 of 30 and 19 of 20; 99.2% and 98.1%
+   * - Liberty view against flat timing
+     - within 5 ps at the ports
+     - 4.1 ps largest, SS and FF
+   * - SDC views in a fresh session
+     - sign-off's worst slacks
+     - equal within 0.1 ps, both modes, SS and FF
+
+Earlier builds of this release: R9 (commit 36f261e) passed sign-off with the
+flow before these changes, while its Liberty and shift SDC views failed the
+project's checks (``runs/r9_release.rst``); R8 is described below.
 
 The detail of R8
 ----------------

@@ -129,8 +129,8 @@ cells and macros.
      - 0
      - met, +0.7 shift at FF
      - none
-     - not run yet
-     - not counted yet
+     - 0 router, 0 deck
+     - 21,208
    * - R10
      - clean checkout of 25b87c1: sequential library without the clock
        gates' when condition in every session
@@ -141,6 +141,26 @@ cells and macros.
      - none
      - not run
      - not counted
+   * - E4
+     - R10's first-pass database, second ECO pass of 7fc3d13: shift budgets
+       against the register that each corner's session chooses
+     - finish, sign-off slack items
+     - +5.1
+     - 0
+     - met, +3.8 shift at SS and FF
+     - none
+     - not run
+     - not counted
+   * - R11
+     - clean checkout of 172f62d, moved to 7fc3d13 before its second ECO
+       pass: both later flow changes and the shift reference fix
+     - GDS, whole sign-off and release run, in :doc:`r11_release`
+     - +5.1
+     - 0
+     - met, +3.8 shift at SS and FF
+     - none
+     - 0 router, 0 deck
+     - 21,211
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
@@ -149,4 +169,4 @@ Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
 closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
-with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow).
+with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4).
