@@ -243,11 +243,12 @@ Changes since the first full pass
        checked as their users read them, and the views are committed and
        compared with each build by the sign-off run.
 
-Open items
-~~~~~~~~~~
+Open items of R8
+~~~~~~~~~~~~~~~~
 
-Every item below stands in ``signoff/pending`` with its cause, and
-:doc:`handoff`, section Known limitations, gives its effect on integration.
+Each item below stood in ``signoff/pending`` for R8 with its cause. R11
+closes them: shift hold is met (+3.8 ps at SS), and the Liberty and SDC view
+checks pass (Release 1.0 above).
 
 * Hold in shift misses by 3.2 ps at SS on one endpoint, mesh_miss_addr[31]
   into u_ingress/input_addr[31]. The ECO repaired it on its own timing, whose
