@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 TOML := signoff/tpf.toml
-THREADS ?= 8
+THREADS ?= 10
 
 .PHONY: all test bench mutants early floorplan-check final-floorplan-check picture model signoff own-checks clean
 

@@ -1,6 +1,6 @@
 TPF_BUILD ?= build/tpf
 TPF_RTL ?= rtl
-TPF_THREADS ?= 8
+TPF_THREADS ?= 10
 TPF_OPENROAD = TPF_BUILD=$(TPF_BUILD) TPF_THREADS=$(TPF_THREADS) openroad -no_init -no_splash -exit
 
 # the platform sets its own list, so ours goes on the command line
