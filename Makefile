@@ -8,6 +8,7 @@ all: place
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include eco/eco1.mk
 
 # landing checks
 test:

@@ -269,7 +269,8 @@ Every command obeys the following rules.
    * - read tag
      - A read uses a tag with no read outstanding, the lowest one free when the
        read was chosen. A return that frees a lower tag after that does not
-       change it.
+       change it. A read can be chosen before a yield holds it back, and it
+       keeps its tag until it is presented.
    * - history line
      - A read of a history line is never presented while a write of the same
        line waits in the block or is presented. Every full line is written once.
@@ -653,9 +654,16 @@ Requests that meet
      - No stream starts. The range runs from the expected to the issue
        position, inclusive and with wrap.
    * - allocation with every stream live
-     - The stream least recently confirmed or allocated is replaced. A stream
+     - The stream least recently confirmed, allocated or holding a refused
+       allocation in its range is replaced. Of several streams whose ranges
+       hold a refused allocation, the lowest-numbered one counts. A stream
        whose chain has ended and whose issued addresses are all confirmed is no
        longer live, so an allocation then takes its slot and replaces no stream.
+   * - allocations and a freed line register
+     - The first allocation decided after a line register frees takes it, and
+       the others are dropped and counted in allocations_dropped. When more
+       sequences than line registers are replayed interleaved at full rate, a
+       sequence can therefore start no stream at all.
    * - return and read tag
      - A tag is reused only after its return.
    * - configuration write during traffic

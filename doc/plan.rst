@@ -374,7 +374,9 @@ allocation read, and goes through these steps.
    other one. An allocation from a return that meets a
    cache result in the same cycle is dropped and counted too.
 #. The lowest free stream is taken. If none is free, the stream least recently
-   confirmed or allocated is replaced.
+   confirmed, allocated or holding a refused allocation in its range is
+   replaced. Of several streams whose ranges hold a refused allocation, the
+   lowest-numbered one counts, as for an allocation (release 1.1).
 #. The first successor goes straight to the prefetch output register and becomes
    the expected address. The writer moves the rest into the prefetch port and
    the stream's queue at one a cycle.
@@ -383,8 +385,10 @@ Two 512-bit line registers feed one queue writer. A stream asks for its next
 line when six or fewer entries remain in its line register, its queue has room,
 no chain read of its own is outstanding, and a line register is free or its own
 active line is on its last entry. The second case is turned off for the rest of
-a 64-cycle window once an allocation has been dropped for want of a register,
-so that chained lines cannot hold both registers. A chained line is committed
+a 64-cycle window once an allocation has been dropped for want of a register.
+That only limits how long chained lines hold both registers, since a stream
+still asks while a register is free, so allocations can be dropped in every
+cycle while interleaved streams keep both registers. A chained line is committed
 in the cycle it arrives. One that finds no free register, or whose stream is
 replaced in that cycle, is asked for again. A stream that waits for
 confirmations keeps at most one line register. The chain read goes to the
@@ -757,10 +761,13 @@ Window
 ~~~~~~
 
 The insertion window of 270 to 350 ps holds with 5% OCV, so nominal latency lies
-between 270 / 0.95 = 284 ps and 350 / 1.05 = 333 ps. Macro clock pins are placed
-near 290 ps and their launch and capture registers between 315 and 330 ps. That
-lends about 30 ps to macro read paths and takes 25 ps from the 50 ps hold that
-macro inputs need. Port registers of one clock lie within 80 ps of each other.
+between 270 / 0.95 = 284 ps and 350 / 1.05 = 333 ps. The schedule stage aims
+registers and macro clock pins at one late arrival, so no macro carries a
+scheduled offset. Routed clock wire moves them by different amounts: in run R11
+the registers' median late arrival is 327.5 ps and the macro clock pins lie at
+332.9 to 346.8 ps, so the macros are clocked 5 to 19 ps after their registers.
+That costs macro read paths as much and adds it to the 50 ps hold that macro
+inputs need. Port registers of one clock lie within 80 ps of each other.
 
 Index path
 ~~~~~~~~~~
@@ -1179,10 +1186,13 @@ largest SLVT size.
 The ECO stage runs in two passes (flow/eco.tcl). The first trims the tree,
 repairs shift hold and then setup by sizing in rounds timed on the
 extraction of the routed database, and routes what it changed. The second
-extracts that route, repairs shift hold against the port budgets taken 15 ps
-tighter, since each reader measures the mean scan_clk arrival for itself,
-sizes again until +5 ps of setup where it is missed, and routes what it
-changed.
+extracts that route and repairs shift hold against port budgets taken from
+the register nearest the mean scan_clk arrival at both corners, chosen again
+on that extraction. Each budget is tightened by 10 ps and by how much later
+(inputs) or earlier (outputs) that register is clocked at either corner than
+the register that a session of that corner alone chooses, since each reader
+measures the mean arrival for itself. It then sizes again until +5 ps of
+setup where it is missed, and routes what it changed.
 
 doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
 clock pins with their planned and measured latency, and summarizes the

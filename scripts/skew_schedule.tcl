@@ -394,14 +394,23 @@ puts $file ""
 puts $file "Macro clock pins"
 puts $file "----------------"
 puts $file ""
+puts $file "The schedule stage aims each macro clock pin at the same late arrival as the"
+puts $file "registers, on its placement estimate of the clock wires, so a macro carries no"
+puts $file "scheduled offset. The planned figure is that aim and not a routed latency."
+puts $file "Routed clock wire is faster than the estimate, which moves registers and macro"
+puts $file "pins earlier by different amounts. The last columns give how far each pin"
+puts $file "lies from its plan and from the common target of its clock, the registers'"
+puts $file "median late arrival."
+puts $file ""
 puts $file ".. csv-table:: Macro clock pins"
-puts $file "   :header: Pin, Macro, Planned late (ps), Early (ps), Late (ps), Late less planned (ps), In window"
+puts $file "   :header: Pin, Macro, Planned late on the estimate (ps), Early (ps), Late (ps), Late less planned (ps), Late less common target (ps), In window"
 puts $file ""
 foreach row $macro_rows {
   lassign $row sink master planned
   lassign [dict get $timing $sink] clock early late inside
   set difference [expr {$planned eq "" ? "" : $late - $planned}]
-  puts $file [format {   "``%s``", %s, %s, %.1f, %.1f, %s, %s} $sink $master [expr {$planned eq "" ? "not recorded" : $planned}] $early $late [number $difference] [expr {$inside ? "yes" : "no"}]]
+  set from_target [expr {[dict exists $targets $clock] ? $late - [dict get $targets $clock] : ""}]
+  puts $file [format {   "``%s``", %s, %s, %.1f, %.1f, %s, %s, %s} $sink $master [expr {$planned eq "" ? "not recorded" : $planned}] $early $late [number $difference] [number $from_target] [expr {$inside ? "yes" : "no"}]]
 }
 if {[llength $failures]} {
   puts $file ""
