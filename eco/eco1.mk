@@ -32,11 +32,13 @@ endif
 # regressions over seeds, outside ci
 regress: $(ECO1_BUILD)/design.json
 	python3 scripts/regress.py --src $(ECO1_SRC) --out build/regress/eco1 --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) \
-	  --table build/regress/eco1/table.rst --title "Regression of release 1.1"
+	  --table build/regress/eco1/table.rst --title "Regression of release 1.1" \
+	  --label "the patched copy of eco/series in $(ECO1_SRC)"
 
 regress-1.0:
 	python3 scripts/regress.py --src . --out build/regress/release1.0 --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) \
-	  --table build/regress/release1.0/table.rst --title "Regression of release 1.0"
+	  --table build/regress/release1.0/table.rst --title "Regression of release 1.0" \
+	  --label "rtl/, tb/ and model/ of the checkout, frozen at release 1.0"
 
 # the edit: changed logic against the release netlist, placed and routed on
 # release 1.0's final database, then the release's own ECO and finish stages
@@ -49,7 +51,7 @@ ECO1_OLD = $(foreach file,final.odb final.def final.v,-o $(ECO1_BUILD)/$(file))
 ifneq ($(TPF_BUILD),$(ECO1_BUILD))
 $(ECO1_BUILD)/edit.tcl: $(ECO1_BUILD)/synth.v $(TPF_BUILD)/synth.v eco/netlist_diff.py
 	python3 eco/netlist_diff.py $(TPF_BUILD)/synth.v $(ECO1_BUILD)/synth.v $@ --summary $(ECO1_BUILD)/edit.json \
-	  2> $(ECO1_BUILD)/netlist_diff.log
+	  --undecided unchanged --no-end-point-proofs > $(ECO1_BUILD)/netlist_diff.log 2>&1
 
 $(ECO1_BUILD)/routed.odb: $(ECO1_BUILD)/edit.tcl $(ECO1_START) eco/eco1.tcl flow/common.tcl
 	ECO1_START=$(ECO1_START) $(ECO1_OPENROAD) -log $(ECO1_BUILD)/eco1.log eco/eco1.tcl

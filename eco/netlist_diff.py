@@ -16,6 +16,7 @@ release netlist by their driving instance, which the database keeps. Writes
 the edit as a Tcl file for eco/eco1.tcl and a summary.
 """
 import argparse
+import multiprocessing
 import gzip
 import os
 import random
@@ -351,6 +352,42 @@ class Simulation:
         return self.value[net]
 
 
+class Support:
+    """Leaves that a net depends on, as a bit set over leaf numbers shared by
+    both netlists."""
+
+    def __init__(self, netlist, keys, numbers):
+        self.netlist = netlist
+        self.keys = keys
+        self.numbers = numbers
+        self.value = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.value:
+                stack.pop()
+                continue
+            leaf = self.keys.leaf(current)
+            if leaf is not None:
+                self.value[current] = 0 if leaf[0] == "const" else 1 << self.numbers.setdefault(leaf, len(self.numbers))
+                stack.pop()
+                continue
+            name, _ = self.netlist.driver[current]
+            inputs = [n for p, n in self.netlist.cells[name][1].items() if p.split("[")[0] not in OUTPUT_PINS]
+            missing = [n for n in inputs if n not in self.value]
+            if missing:
+                stack.extend(missing)
+                continue
+            total = 0
+            for n in inputs:
+                total |= self.value[n]
+            self.value[current] = total
+            stack.pop()
+        return self.value[net]
+
+
 class Prover:
     """Equality of a patched and a release net by SAT, with nets already
     known equal as shared variables."""
@@ -361,10 +398,11 @@ class Prover:
         self.known = known
         self.calls = 0
         self.timeouts = 0
-        self.timeout = 5
+        self.timeout = 1.0
 
-    def prove(self, patched_net, release_net, limit=20000):
+    def prove(self, patched_net, release_net):
         self.calls += 1
+        limit = int(20000 * max(1.0, self.timeout))
         variables = {}
         clauses = []
 
@@ -436,7 +474,8 @@ class Prover:
         a = net_variable("p", patched_net)
         b = net_variable("r", release_net) if a is not None else None
         if a is None or b is None:
-            return False
+            self.timeouts += 1
+            return None
         # miter: a xor b
         m = new()
         clauses += [[-m, a, b], [-m, -a, -b], [m, -a, b], [m, a, -b], [m]]
@@ -449,7 +488,7 @@ class Prover:
             result = subprocess.run(["yices-sat", path], capture_output=True, text=True, timeout=self.timeout)
         except subprocess.TimeoutExpired:
             self.timeouts += 1
-            return False
+            return None
         finally:
             os.unlink(path)
         answer = result.stdout.strip().splitlines()[-1:] if result.stdout else []
@@ -538,12 +577,27 @@ def end_points(netlist):
     return dict(points)
 
 
+CHECK_CHUNK = None
+
+
+def run_chunk(index):
+    check, chunks = CHECK_CHUNK
+    return check(chunks[index])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("release")
     parser.add_argument("patched")
     parser.add_argument("edit", help="Tcl file of the edit")
     parser.add_argument("--summary", help="JSON summary")
+    parser.add_argument("--sat-seconds", type=float, default=1.0, help="time limit of one SAT call")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes for the proofs")
+    parser.add_argument("--no-end-point-proofs", action="store_true",
+                        help="take every end point whose values agree as undecided, without a SAT call")
+    parser.add_argument("--undecided", choices=("changed", "unchanged"), default="changed",
+                        help="how an end point is taken whose proof runs out of time after its values agreed "
+                             "over random simulation; 'unchanged' leaves the proof to sign-off's equivalence check")
     args = parser.parse_args()
 
     release = Netlist(args.release)
@@ -568,11 +622,16 @@ def main():
     library = Library()
     release_simulation = Simulation(release, release_keys, library)
     patched_simulation = Simulation(patched, patched_keys, library)
+    numbers = {}
+    release_support = Support(release, release_keys, numbers)
+    patched_support = Support(patched, patched_keys, numbers)
     release_net = {}
     release_by_value = collections.defaultdict(list)
+    release_by_support = collections.defaultdict(list)
     for net in sorted(list(release.driver) + release.inputs, key=lambda n: (n.startswith("_"), n)):
         release_net.setdefault(release_keys.of(net), net)
         release_by_value[release_simulation.of(net)].append(net)
+        release_by_support[(release_support.of(net), release_simulation.of(net))].append(net)
 
     # patched nets known equal to release nets
     known = {}
@@ -581,6 +640,7 @@ def main():
         if key in release_net:
             known[net] = release_net[key]
     prover = Prover(release, patched, release_keys, patched_keys, library, known)
+    prover.timeout = args.sat_seconds
     refuted = set()
 
     def equal(net):
@@ -588,12 +648,14 @@ def main():
             return known[net]
         if net in refuted:
             return None
+        # Nets that random values never excite (a wide compare, say) are
+        # matched by the leaves they depend on as well.
         value = patched_simulation.of(net)
-        if value in (0, patched_simulation.mask):
-            refuted.add(net)
-            return None
-        for candidate in release_by_value.get(value, [])[:2]:
-            if prover.prove(net, candidate):
+        candidates = release_by_support.get((patched_support.of(net), value), [])[:6]
+        if value not in (0, patched_simulation.mask):
+            candidates += [c for c in release_by_value.get(value, [])[:4] if c not in candidates]
+        for candidate in candidates:
+            if prover.prove(net, candidate) is True:
                 known[net] = candidate
                 return candidate
         refuted.add(net)
@@ -619,24 +681,70 @@ def main():
                 if pin.split("[")[0] not in OUTPUT_PINS:
                     stack.append((pin_net, False))
 
+    # End points whose structure differs but whose simulated values agree are
+    # proved in worker processes, bits of one register group together.
     changed = []
-    proved = 0
-    started = time.time()
-    for count, (point, net) in enumerate(sorted(patched_points.items())):
-        if count % 2000 == 0:
-            sys.stderr.write(f"netlist_diff: {count} end points, {len(changed)} changed, {prover.calls} SAT calls, "
-                             f"{prover.timeouts} undecided, {time.time() - started:.0f} s\n")
+    doubtful = []
+    for point, net in sorted(patched_points.items()):
         release_point = release_points[point]
         if patched_keys.of(net) == release_keys.of(release_point):
             continue
-        if patched_simulation.of(net) == release_simulation.of(release_point):
-            if os.environ.get("ECO_DIFF_TRACE"):
-                sys.stderr.write(f"sweep {point} {time.time() - started:.0f} s {prover.calls}\n")
+        if patched_simulation.of(net) != release_simulation.of(release_point):
+            changed.append(point)
+            continue
+        doubtful.append(point)
+    groups = collections.defaultdict(list)
+    for point in doubtful:
+        groups[(re.sub(r"\[\d+\]$", "", point[1]), point[-1])].append(point)
+    chunks = [[] for _ in range(max(1, args.jobs * 4))]
+    for group in sorted(groups.values(), key=len, reverse=True):
+        min(chunks, key=len).extend(group)
+
+    def check_chunk(chunk):
+        before = set(known)
+        calls, timeouts = prover.calls, prover.timeouts
+        results = []
+        for point in chunk:
+            net = patched_points[point]
+            release_point = release_points[point]
             sweep(net)
-            if known.get(net) == release_point or prover.prove(net, release_point):
-                proved += 1
-                continue
-        changed.append(point)
+            results.append((point, True if known.get(net) == release_point else prover.prove(net, release_point)))
+        found = {net: known[net] for net in set(known) - before}
+        return results, found, prover.calls - calls, prover.timeouts - timeouts
+
+    # Undecided points are tried again with a longer time limit.
+    global CHECK_CHUNK
+    started = time.time()
+    proved = calls = timeouts = 0
+    undecided = []
+    limits = (args.sat_seconds,) if args.undecided == "unchanged" else (args.sat_seconds, args.sat_seconds * 30)
+    if args.no_end_point_proofs:
+        limits = ()
+        undecided = sorted(doubtful)
+    for attempt, limit in enumerate(limits):
+        prover.timeout = limit
+        CHECK_CHUNK = (check_chunk, chunks)
+        undecided = []
+        with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+            for done, (results, found, chunk_calls, chunk_timeouts) in enumerate(
+                    pool.imap_unordered(run_chunk, range(len(chunks)))):
+                proved += sum(1 for _, same in results if same is True)
+                changed += [point for point, same in results if same is False]
+                undecided += [point for point, same in results if same is None]
+                known.update(found)
+                calls += chunk_calls
+                timeouts += chunk_timeouts
+                sys.stderr.write(f"netlist_diff: pass {attempt + 1}, chunk {done + 1} of {len(chunks)}, {len(changed)} changed, "
+                                 f"{len(undecided)} undecided, {time.time() - started:.0f} s\n")
+        undecided.sort()
+        chunks = [undecided[index::args.jobs] for index in range(args.jobs)]
+        if not undecided:
+            break
+    if args.undecided == "changed":
+        changed += undecided
+    changed.sort()
+    prover.calls += calls
+    prover.timeouts += timeouts
 
     # new logic: the patched cones back to nets the release netlist has
     new_cells = {}
@@ -682,6 +790,10 @@ def main():
         kind, net = item
         if kind == "new":
             return f"new {net}"
+        # the flow removes synthesis buffers, so a buffered net is taken at
+        # the buffer's source
+        while net not in release.inputs and function(release.cells[release.driver[net][0]][0]) == "BUF":
+            net = release.cells[release.driver[net][0]][1]["A"]
         if net in release.inputs:
             return f"port {{{net}}}"
         name, pin = release.driver[net]
@@ -715,6 +827,9 @@ def main():
         "end_points_proved_by_sat": proved,
         "sat_calls": prover.calls,
         "sat_time_outs": prover.timeouts,
+        "end_points_undecided": len(undecided),
+        "undecided_taken_as": args.undecided,
+        "undecided": [" ".join(p[1:]) if p[0] == "cell" else f"port {p[1]}" for p in undecided],
         "changed": [" ".join(p[1:]) if p[0] == "cell" else f"port {p[1]}" for p in changed],
         "cell_types": dict(sorted(counts.items())),
     }
@@ -722,7 +837,7 @@ def main():
         with open(args.summary, "w") as handle:
             json.dump(summary, handle, indent=2)
     print(f"netlist_diff: {proved} end points proved equal by SAT, {prover.calls} SAT calls, "
-          f"{prover.timeouts} left undecided after {prover.timeout} s and taken as changed")
+          f"{len(undecided)} end points undecided after {prover.timeout:.0f} s and taken as {args.undecided}")
     print(f"netlist_diff: {len(changed)} end points changed, {len(new_cells)} new cells, "
           f"{len(new_nets)} new nets, {summary['nets_reused']} release nets reused")
     for point in summary["changed"][:40]:

@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--table", required=True, help="table to write (reStructuredText)")
     parser.add_argument("--title", default="Regression")
+    parser.add_argument("--label", default=None, help="what the sources are, for the table")
     parser.add_argument("--tests", default=None, help="comma-separated subset, for a directed look")
     args = parser.parse_args()
 
@@ -162,7 +163,7 @@ def main():
         args.title,
         "=" * len(args.title),
         "",
-        f"Sources: {args.src}. Seeds {seed_text} ({len(seeds)} seeds) for each of {len(tests)} tests, "
+        f"Sources: {args.label or args.src}. Seeds {seed_text} ({len(seeds)} seeds) for each of {len(tests)} tests, "
         f"{args.jobs} jobs, build {built - started:.0f} s, runs {ended - built:.0f} s. "
         f"{len(tests) * len(seeds) - failed_runs} of {len(tests) * len(seeds)} runs passed.",
         "",
