@@ -289,5 +289,70 @@ last rows give the mutants that the bench leaves alive and why.
        arrives later, which costs entries at a line end that the tests allow
        to be skipped. A check needs all eight streams live and a line register
        free when the chained line of the least recently used one arrives, and
-       the bench has none yet.
-     - none
+       the bench has none yet. In release 1.1 the regression fails it at
+       ``+test=streams`` seeds 11 and 18, which pass without it, and passes it
+       at seed 24, which fails without it. Both differences come from the
+       check that every interleaved sequence is followed, which asks for more
+       than the specification states (row below), so neither is a check of
+       the rule that the mutant breaks (:doc:`plan`, section Replay engine:
+       a chained line whose stream is not replaced is committed on arrival).
+       No directed run of the bench reaches that case.
+     - ``make regress`` (seeds 11 and 18, through the sequence check)
+   * - Release 1.1 regression, cause 1: ``+test=streams`` seed 63 issues an
+       address twice (model: prefetch issued twice within 10 misses). A
+       stream that fell behind at a line end is kept live by allocations
+       refused in its range, but those did not renew its recency, so it was
+       replaced as least recently used while misses still passed through its
+       range, and the next trigger there issued its entries again. This
+       breaks :doc:`interface`, section Recording and replay (no address is
+       prefetched twice by streams that follow the same history).
+     - Fixed in the design (eco/0001). A refused allocation renews the
+       lowest-numbered stream whose range holds it, as an allocation does,
+       and :doc:`interface`, table Requests that meet, and :doc:`plan`,
+       section Replay engine, now state it.
+     - ``+test=streams +seed=63`` (directed run of signoff/tpf_eco1.toml)
+   * - Release 1.1 regression, cause 2: ``+test=slots`` seeds 33, 35, 40 and
+       55 and ``+test=streams`` seeds 6, 41, 49, 68 and 71 (a stream started
+       inside the range of a live stream, or no stream started where one
+       ended). The sequence was learnt in random bursts, the fifth miss of a
+       burst found the update queue full and its sample was dropped, and its
+       trigger later started no stream. :doc:`plan`, section Index cache,
+       allows the drop, so no rule is broken.
+     - Fixed in the bench (eco/0002). The sequence is learnt at one miss every
+       two to four cycles, and samples_dropped must not move while it is
+       learnt.
+     - ``+test=slots +seed=35`` (directed run)
+   * - Release 1.1 regression, cause 3: ``+test=yield`` seeds 2, 13, 14, 32,
+       39, 62 and 70 (a read on a tag while a lower tag is free). The
+       scheduler takes the lowest free tag when it chooses a read and keeps
+       it while a yield holds the read back, as :doc:`interface`, Metadata
+       port rules, row read tag, states. The controller model judged the tag
+       at presentation.
+     - Fixed in the bench (eco/0003). The controller judges the tag at the
+       first edge at which the read could have been presented. The row read
+       tag now states that a read held by a yield keeps its tag.
+     - ``+test=yield +seed=2`` (directed run)
+   * - Release 1.1 regression, cause 4: ``+test=yield`` seeds 24, 25, 33, 35,
+       46 and 72 (no read of history line 5 after its trigger). The trigger's
+       sample found the update queue full in random gaps and was dropped, as
+       :doc:`plan`, section Index cache, allows, so the trigger later missed
+       the index. No rule is broken.
+     - Fixed in the bench (eco/0003). The history around the triggers is
+       recorded at one miss every three cycles.
+     - ``+test=yield +seed=24`` (directed run)
+   * - Release 1.1 regression, cause 5: ``+test=streams`` fails at 35 of
+       seeds 1 to 72 on release 1.1 (34 on release 1.0) with "no stream
+       followed sequence K". Every allocation of that sequence is dropped for
+       want of a line register, which :doc:`plan`, section Replay engine,
+       step 4, states. Streams that wait for confirmations keep both
+       registers, a freed register goes to the first allocation decided after
+       it, and with 8 or 12 sequences interleaved at full rate the same
+       sequences always win it. The check asks that every sequence win a
+       register at least once, which the specification does not state.
+     - Accepted and listed as a miss in signoff/pending. The check stays as it
+       is, and :doc:`interface`, table Requests that meet, now states that a
+       sequence can start no stream. Three design changes that kept within
+       the specification (a queue writer open to candidates without a
+       register, and two limits on chained lines while starved) each moved
+       the failures to other sequences and seeds and raised their number.
+     - ``make regress`` (listed miss)

@@ -1,8 +1,92 @@
 Release notes
 =============
 
-Release 1.0
+Release 1.1
 -----------
+
+Release 1.1 changes the replay engine's stream recency as a functional ECO
+on release 1.0's final database, and corrects three stimulus and checking
+faults of the bench. It is not released: its first ECO run, F1, misses setup
+in the changed logic, and it has no sign-off run (Status, below). Release 1.0 stays buildable as it was: the RTL frozen at
+a712f04, the bench and the flow are unchanged in the repository, and every
+change is a patch in ``eco/`` that ``make`` applies to a copy of the sources
+(``build/eco1/src``), in the order of ``eco/series``.
+
+Function
+~~~~~~~~
+
+An allocation refused because it lies in a live stream's range now renews
+that stream's recency, as an allocation does. Of several such streams the
+lowest-numbered one is renewed. Before, a stream that fell behind at a line
+end stayed live on those refused allocations but kept its old recency, so it
+could be replaced as least recently used while misses still passed through
+its range, and the next trigger there issued its entries a second time. The
+rule is stated in :doc:`interface`, table Requests that meet, and in
+:doc:`plan`, section Replay engine. Nothing else changes at the ports: the
+pins, their order and shapes, the outline, the clocks and the constraints are
+release 1.0's.
+
+The regression (``make regress``, every test of the bench at seeds 1 to 72)
+gives 808 of 864 passing runs on release 1.0 and 829 on release 1.1
+(``runs/regress_release1_0.rst``, ``runs/regress_release1_1.rst``). The 35
+runs that still fail are all of ``+test=streams`` and all of one kind: a
+sequence that no stream follows when eight or twelve sequences are replayed
+interleaved at full rate. The design drops those allocations for want of a
+line register, as the specification states, and the check asks for more
+than it states. It stays as it is, as a listed miss in ``signoff/pending``.
+:doc:`design_review`, section Weaknesses found while building, gives each
+cause, the rule that it breaks or not, and its fix.
+
+The ECO
+~~~~~~~
+
+``make eco1`` synthesizes the patched copy with release 1.0's settings and
+compares the result with release 1.0's synthesized netlist
+(``eco/netlist_diff.py``). End points are the inputs of registers, clock
+gates and macros and the output ports, with registers matched by name. An end
+point is unchanged where its logic has the same structure in both netlists.
+Where the structure differs, random simulation of 4,096 patterns at the
+registers and inputs decides: an end point whose values differ is changed,
+and one whose values agree is taken as unchanged without a proof of its own,
+which the sign-off equivalence check between the final netlist and the
+patched synthesis then gives. The new logic of a changed end point is the
+patched netlist's cone back to nets that equal a release net, by structure
+or by value and a SAT proof, and those nets are taken from the database by
+the instance that drives them.
+
+``eco/eco1.tcl`` then works on release 1.0's final database. It removes the
+fill, adds the new cells, moves the changed end points onto them and removes
+the cells that only the old logic read. Each new cell starts at the mean of
+its connections and goes to the nearest legal site with every other cell
+locked. Nets whose pins changed are routed again, with the release's own
+route and its handling of DRT-1231. The release's ECO stage (``flow/eco.tcl``)
+then repairs shift hold, setup and hold on the extraction where the change
+moved them, and its finish stage fills the rows, so that the whole ECO runs
+the same closure code as release 1.0. No register is added, so the clock
+tree and the scan chains keep their sinks.
+
+Status
+~~~~~~
+
+F1 (``runs/f1_eco.rst``) ran the comparison, the edit, its route and the
+connectivity check to their end: 32 end points changed, 1,423 cells added, 307
+removed, 2,407 nets routed again with no violation. Setup then misses by
+356.8 ps at SS on the path from the candidate's line through the range compare
+and the age update into the streams' ages, and the ECO stage's sizing brought
+it only to -153.3 ps, so F1 was stopped there. The path is about 1.3 ns long
+at SS whatever its placement, because the patch makes the ages depend on the
+range compare in the same cycle. The rule must take effect a cycle later,
+from registers that hold the renewed stream, and the edit must then add
+registers on the clk_mc tree. Neither is done. Nothing of release 1.1 changes
+the ports, the pins, the outline, the clocks or the power grid, and
+:doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
+
+Release 1.0 is rebuilt exactly by a plain ``make signoff`` of a new checkout
+at the flow's default of 10 threads (run R12, ``runs/r12_rebuild.rst``): 3
+hours 55 minutes, SIGNOFF PASS with 28 checks, every own check passing, and
+the GDS, netlist, views, ``runs/signoff.csv`` and ``doc/skew_schedule.rst``
+equal to the released ones.
+
 
 Release 1.0 is the block as built by run R11 from the RTL frozen at a712f04.
 Its recorded sign-off run (28 checks passed) and its release run

@@ -42,10 +42,6 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [net_pins $net]
 }
 
-# a net of the edit in the database
-# Release nets are found by the instance and pin that drive them in the
-# release netlist, which the database keeps. An input port is taken behind
-# its port buffer, so that the port still drives one buffer alone.
 # The database keeps the netlist's escaped names with / [ and ] escaped.
 proc db_name {name} {
   string map {/ \\/ [ \\[ ] \\]} $name
@@ -61,6 +57,10 @@ proc output_net {inst} {
   }
   return NULL
 }
+# a net of the edit in the database
+# Release nets are found by the instance and pin that drive them in the
+# release netlist, which the database keeps. An input port is taken behind
+# its port buffer, so that the port still drives one buffer alone.
 proc resolve {reference} {
   global block
   lassign $reference kind name pin net_name
@@ -284,7 +284,7 @@ for {set round 1} {1} {incr round} {
   set file [open $log]
   set stuck [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
   close $file
-  if {![llength $stuck] || $round == 3} {
+  if {![llength $stuck] || $round == 8} {
     error "detailed route failed, see $log"
   }
   foreach {- pin} $stuck {

@@ -161,6 +161,43 @@ cells and macros.
      - none
      - 0 router, 0 deck
      - 21,211
+   * - R12
+     - clean checkout of f13ec31: release 1.0 at the flow's default of 10
+       threads, one make signoff from start to end
+     - GDS, whole recorded sign-off run, in :doc:`r12_rebuild`
+     - +5.1
+     - 0
+     - met, +3.8 shift at SS and FF
+     - none
+     - 0 router, 0 deck
+     - 21,211
+   * - F1
+     - R12's final database, ECO of eco/0001 to 0003 (commit 6c84793)
+     - edit routed, ECO stage stopped in its sizing rounds, in
+       :doc:`f1_eco`
+     - -356.8 after the edit, -153.3 in the ECO stage
+     - -41.8 after the edit
+     - met, +3.0 shift at FF before repair
+     - none
+     - 0 router, deck not run
+     - not counted
+
+.. list-table:: Regressions, every test of the bench at seeds 1 to 72
+   :header-rows: 1
+   :widths: 8 40 20 32
+
+   * - Run
+     - Sources
+     - Runs passed
+     - Record
+   * - Q1
+     - release 1.0 (RTL a712f04 and its bench)
+     - 808 of 864
+     - :doc:`regress_release1_0`
+   * - Q2
+     - release 1.1 (eco/0001 to 0003)
+     - 829 of 864
+     - :doc:`regress_release1_1`
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 :doc:`c1_clock_tree` (the tree's structure, six tries on P2),
@@ -169,4 +206,6 @@ Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
 the R3 placement) and :doc:`r4_r5_release` (the first release build) and :doc:`r6_closure` (the
 closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
-with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4).
+with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4) and
+:doc:`r12_rebuild` (release 1.0 rebuilt at the default thread count) and
+:doc:`f1_eco` (the first ECO of release 1.1).
