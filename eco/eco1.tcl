@@ -100,15 +100,21 @@ proc resolve {reference} {
 }
 
 # new cells
+# A new register's clock pin is connected once the register is placed.
 set added {}
+set clock_pins {}
 foreach cell $eco_cells {
   lassign $cell name master_name connections original
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name for $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   foreach {pin reference} $connections {
+    if {[lindex $reference 0] eq "clock"} {
+      lappend clock_pins [list $inst $pin [lindex $reference 1]]
+      continue
+    }
     [$inst findITerm $pin] connect [resolve $reference]
   }
   lappend added $inst
@@ -238,6 +244,54 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# new registers on the clk_mc tree
+# Each hangs on the nearest free-running leaf buffer that keeps the tree's
+# rules, at most 20 registers a leaf and 20 um across its registers.
+proc leaf_box {net extra} {
+  set xs {}
+  set ys {}
+  set count 0
+  foreach iterm [concat [$net getITerms] $extra] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    incr count
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  list $count [expr {max($x1 - $x0, $y1 - $y0)}] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+set leaves [lmap inst [$block getInsts] {expr {[string match clk_mc_leaf_* [$inst getName]] ? [output_net $inst] : [continue]}}]
+set hung {}
+foreach item $clock_pins {
+  lassign $item inst pin clock
+  if {$clock ne "clk_mc_core"} {
+    error "[$inst getName]: a new register on $clock, which the edit does not hang"
+  }
+  set iterm [$inst findITerm $pin]
+  set box [$inst getBBox]
+  set best NULL
+  set best_distance 1e18
+  foreach net $leaves {
+    lassign [leaf_box $net [list $iterm]] count span x y
+    if {$count > 20 || $span > [ord::microns_to_dbu 20.0]} continue
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "[$inst getName]: no clk_mc leaf within 20 registers and 20 um"
+  }
+  $iterm connect $best
+  lappend hung [list [$inst getName] [$best getName]]
+}
+puts "eco1: [llength $hung] new registers hung on leaf drivers"
+
 # record of the edit
 set file [open $build/eco1_cells.txt w]
 foreach inst $added {
@@ -245,6 +299,9 @@ foreach inst $added {
 }
 foreach item $removed {
   puts $file [list removed {*}$item]
+}
+foreach item $hung {
+  puts $file [list clock {*}$item]
 }
 close $file
 

@@ -609,7 +609,11 @@ def main():
 
     release_points = end_points(release)
     patched_points = end_points(patched)
-    added = sorted(set(patched_points) - set(release_points))
+    # Registers that only the patched netlist has are added as new cells.
+    release_registers = {register_name(n) for n, (k, _) in release.cells.items() if k.startswith(("DFF", "SDF"))}
+    added_registers = {register_name(n) for n, (k, _) in patched.cells.items()
+                       if k.startswith(("DFF", "SDF")) and register_name(n) not in release_registers}
+    added = sorted(p for p in set(patched_points) - set(release_points) if p[0] != "cell" or p[1] not in added_registers)
     removed = sorted(set(release_points) - set(patched_points))
     if added or removed:
         for point in added[:20]:
@@ -686,6 +690,8 @@ def main():
     changed = []
     doubtful = []
     for point, net in sorted(patched_points.items()):
+        if point not in release_points:
+            continue
         release_point = release_points[point]
         if patched_keys.of(net) == release_keys.of(release_point):
             continue
@@ -762,7 +768,8 @@ def main():
             new_nets[net] = f"eco1_net_{len(new_nets)}"
             name, _ = patched.driver[net]
             kind, connections = patched.cells[name]
-            if SEQUENTIAL.match(kind) or MACRO.match(kind):
+            added_register = kind.startswith(("DFF", "SDF")) and register_name(name) in added_registers
+            if (SEQUENTIAL.match(kind) or MACRO.match(kind)) and not added_register:
                 raise SystemExit(f"netlist_diff: new logic reaches {kind} {name}, which the edit does not add")
             stack.append(name)
         return ("new", new_nets[net])
@@ -781,6 +788,9 @@ def main():
             for pin, pin_net in sorted(connections.items()):
                 if pin.split("[")[0] in OUTPUT_PINS:
                     pins[pin] = ("new", new_nets.setdefault(pin_net, f"eco1_net_{len(new_nets)}"))
+                elif pin == "CLK" and kind.startswith(("DFF", "SDF")):
+                    # a new register hangs on a leaf driver that the edit chooses
+                    pins[pin] = ("clock", equal(pin_net) or pin_net)
                 else:
                     pins[pin] = source(pin_net)
             new_cells[name] = (kind, pins)
@@ -790,6 +800,8 @@ def main():
         kind, net = item
         if kind == "new":
             return f"new {net}"
+        if kind == "clock":
+            return f"clock {{{net}}}"
         # the flow removes synthesis buffers, so a buffered net is taken at
         # the buffer's source
         while net not in release.inputs and function(release.cells[release.driver[net][0]][0]) == "BUF":
@@ -808,7 +820,9 @@ def main():
         handle.write("set eco_cells {\n")
         for index, (name, (kind, pins)) in enumerate(sorted(new_cells.items())):
             pin_text = " ".join(f"{pin} {{{reference(item)}}}" for pin, item in pins.items())
-            handle.write(f"  {{eco1_cell_{index} {kind} {{{pin_text}}} {{{name}}}}}\n")
+            # an added register keeps its name, by which the equivalence check matches it
+            instance = name if register_name(name) in added_registers else f"eco1_cell_{index}"
+            handle.write(f"  {{{{{instance}}} {kind} {{{pin_text}}} {{{name}}}}}\n")
         handle.write("}\nset eco_points {\n")
         for point, item in edits:
             if point[0] == "port":
@@ -821,6 +835,7 @@ def main():
     counts = collections.Counter(kind for kind, _ in new_cells.values())
     summary = {
         "end_points_changed": len(changed),
+        "registers_added": sorted(added_registers),
         "cells_new": len(new_cells),
         "nets_new": len(new_nets),
         "nets_reused": len(set(reused.values())),
