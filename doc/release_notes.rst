@@ -77,7 +77,9 @@ it only to -153.3 ps, so F1 was stopped there. The path is about 1.3 ns long
 at SS whatever its placement, because the patch makes the ages depend on the
 range compare in the same cycle. The rule must take effect a cycle later,
 from registers that hold the renewed stream, and the edit must then add
-registers on the clk_mc tree. Neither is done. Nothing of release 1.1 changes
+registers on the clk_mc tree. The edit can now hang a new register on a leaf
+driver of the clk_mc tree, but no patch that takes the cycle has been through
+the ECO yet. Nothing of release 1.1 changes
 the ports, the pins, the outline, the clocks or the power grid, and
 :doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
 

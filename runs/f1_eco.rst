@@ -92,9 +92,9 @@ and the age compare that keeps the ages a permutation. That path is about
 placed. The refresh must take a cycle of its own: the renewed stream is
 registered (eight flops) and renewed in the next cycle. That needs the edit to
 add registers, hung on a leaf driver of the clk_mc tree near the ages within
-the tree's fanout limit, which eco/eco1.tcl does not do yet, and the
-specification's sentence must say that the renewal takes effect a cycle
-later.
+the tree's fanout limit, which eco/eco1.tcl did not do in F1 and can do
+since b104bb6 (not yet run with a register), and the specification's sentence
+must say that the renewal takes effect a cycle later.
 
 Not run: the rest of the ECO stage on F1, finish, the views of release 1.1,
 ``signoff run signoff/tpf_eco1.toml`` and the own checks on an ECO database.
