@@ -656,9 +656,12 @@ Requests that meet
    * - allocation with every stream live
      - The stream least recently confirmed, allocated or holding a refused
        allocation in its range is replaced. Of several streams whose ranges
-       hold a refused allocation, the lowest-numbered one counts. Release 1.0
-       renews no stream on a refused allocation, so a stream that fell behind
-       can be replaced while misses pass through its range. A stream
+       hold a refused allocation, the lowest-numbered one counts. That
+       renewal takes effect in the cycle after the refusal. An allocation
+       accepted in that cycle takes its place and the renewal is dropped, and
+       a confirmation of the same stream renews it anyway. Release 1.0 renews
+       no stream on a refused allocation, so a stream that fell behind can be
+       replaced while misses pass through its range. A stream
        whose chain has ended and whose issued addresses are all confirmed is no
        longer live, so an allocation then takes its slot and replaces no stream.
    * - allocations and a freed line register

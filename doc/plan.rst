@@ -376,7 +376,10 @@ allocation read, and goes through these steps.
 #. The lowest free stream is taken. If none is free, the stream least recently
    confirmed, allocated or holding a refused allocation in its range is
    replaced. Of several streams whose ranges hold a refused allocation, the
-   lowest-numbered one counts. Release 1.0 renews no stream on a refused
+   lowest-numbered one counts. The renewed stream is registered at the commit
+   and renewed in the next cycle, so that the range compare does not reach the
+   ages in one cycle. An allocation accepted in that cycle takes its place and
+   the renewal is dropped. Release 1.0 renews no stream on a refused
    allocation; release 1.1 adds the rule.
 #. The first successor goes straight to the prefetch output register and becomes
    the expected address. The writer moves the rest into the prefetch port and

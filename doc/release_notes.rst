@@ -16,8 +16,10 @@ Function
 ~~~~~~~~
 
 An allocation refused because it lies in a live stream's range now renews
-that stream's recency, as an allocation does. Of several such streams the
-lowest-numbered one is renewed. Before, a stream that fell behind at a line
+that stream's recency, as an allocation does, in the cycle after the refusal.
+Of several such streams the lowest-numbered one is renewed, and an allocation
+accepted in the next cycle takes the renewal's place. Four new registers hold
+the renewed stream for that cycle. Before, a stream that fell behind at a line
 end stayed live on those refused allocations but kept its old recency, so it
 could be replaced as least recently used while misses still passed through
 its range, and the next trigger there issued its entries a second time. The
@@ -62,8 +64,11 @@ locked. Nets whose pins changed are routed again, with the release's own
 route and its handling of DRT-1231. The release's ECO stage (``flow/eco.tcl``)
 then repairs shift hold, setup and hold on the extraction where the change
 moved them, and its finish stage fills the rows, so that the whole ECO runs
-the same closure code as release 1.0. No register is added, so the clock
-tree and the scan chains keep their sinks.
+the same closure code as release 1.0. A register that only the patched
+netlist has is added under its own name and hung on the nearest free-running
+leaf buffer of the clk_mc tree that keeps at most 20 registers within 20 um.
+Such registers are not stitched into a scan chain, and the chains keep their
+order and length.
 
 Status
 ~~~~~~
@@ -75,11 +80,11 @@ removed, 2,407 nets routed again with no violation. Setup then misses by
 and the age update into the streams' ages, and the ECO stage's sizing brought
 it only to -153.3 ps, so F1 was stopped there. The path is about 1.3 ns long
 at SS whatever its placement, because the patch makes the ages depend on the
-range compare in the same cycle. The rule must take effect a cycle later,
-from registers that hold the renewed stream, and the edit must then add
-registers on the clk_mc tree. The edit can now hang a new register on a leaf
-driver of the clk_mc tree, but no patch that takes the cycle has been through
-the ECO yet. Nothing of release 1.1 changes
+range compare in the same cycle. eco/0001 was therefore replaced by the
+version above, which renews the stream a cycle later from four new registers.
+It passes the same regression (829 of 864 runs, the same 35 listed seeds) and
+the bench's function checks, but has not yet been through the ECO, and the
+edit has not yet run with an added register. Nothing of release 1.1 changes
 the ports, the pins, the outline, the clocks or the power grid, and
 :doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
 

@@ -11,26 +11,30 @@ REGRESS_SEEDS ?= 1-72
 # patched copy of the frozen sources, with the patches in the order of eco/series,
 # and its design file for sign-off. Files keep their dates where the content
 # is unchanged, so that a new patch redoes only what it touches.
-eco1-sources: $(ECO1_BUILD)/design.json
+eco1-sources: $(ECO1_BUILD)/sources.stamp
 
-$(ECO1_BUILD)/design.json: eco/series $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design_json.py
+$(ECO1_BUILD)/design.json: $(ECO1_BUILD)/sources.stamp ;
+
+$(ECO1_BUILD)/sources.stamp: eco/series $(ECO1_PATCHES) $(ECO1_SOURCES) eco/design_json.py
 	rm -rf $(ECO1_BUILD)/patched
 	mkdir -p $(ECO1_BUILD)/patched $(ECO1_SRC)
 	cp -r rtl tb model design.json $(ECO1_BUILD)/patched/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -N -d $(ECO1_BUILD)/patched < $$patch || exit 1; done
 	rsync -rc --delete $(ECO1_BUILD)/patched/ $(ECO1_SRC)/
-	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+	python3 eco/design_json.py $(ECO1_SRC)/design.json $(ECO1_SRC) $(ECO1_BUILD)/design.json
+	touch $@
 
 # synthesis of the patched copy with release 1.0's settings
 eco1-synth: $(ECO1_BUILD)/synth.v
 
 ifneq ($(TPF_BUILD),$(ECO1_BUILD))
-$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/design.json $(wildcard $(ECO1_SRC)/rtl/*.sv) flow/config.mk flow/clock_gate.v flow/clock_gate.tcl constraints/func.sdc
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/design.json $(wildcard $(ECO1_SRC)/rtl/*.sv) flow/config.mk flow/clock_gate.v flow/clock_gate.tcl constraints/func.sdc \
+  | $(ECO1_BUILD)/sources.stamp
 	$(MAKE) TPF_BUILD=$(ECO1_BUILD) TPF_RTL=$(ECO1_SRC)/rtl synth
 endif
 
 # regressions over seeds, outside ci
-regress: $(ECO1_BUILD)/design.json
+regress: $(ECO1_BUILD)/sources.stamp
 	python3 scripts/regress.py --src $(ECO1_SRC) --out build/regress/eco1 --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) \
 	  --table build/regress/eco1/table.rst --title "Regression of release 1.1" \
 	  --label "the patched copy of eco/series in $(ECO1_SRC)"

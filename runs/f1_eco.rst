@@ -2,7 +2,8 @@ F1: first functional ECO of release 1.1
 =======================================
 
 F1 is ``make eco1`` of commit 6c84793 (the edit's rounds limit raised from 3
-to 8 afterwards) on R12's final database, which equals release 1.0's. It applied
+to 8 afterwards, and eco/0001 replaced afterwards by a version that takes the
+renewal a cycle later) on R12's final database, which equals release 1.0's. It applied
 eco/0001 to 0003, synthesized the patched copy with release 1.0's settings,
 compared it with release 1.0's synthesized netlist, edited, placed and routed
 the change on the final database and entered the release's ECO stage. There
