@@ -83,8 +83,11 @@ at SS whatever its placement, because the patch makes the ages depend on the
 range compare in the same cycle. eco/0001 was therefore replaced by the
 version above, which renews the stream a cycle later from four new registers.
 It passes the same regression (829 of 864 runs, the same 35 listed seeds) and
-the bench's function checks, but has not yet been through the ECO, and the
-edit has not yet run with an added register. Nothing of release 1.1 changes
+the bench's function checks. Its edit, F2 (``runs/f2_eco.rst``), added the
+four registers on clk_mc leaf buffers and placed 1,249 cells, but misses setup
+by 255 ps on the placement estimate: the renewal is held back when the same
+stream is confirmed, which puts the confirmation compare in front of the age
+update. That term must be removed before the ECO can close. Nothing of release 1.1 changes
 the ports, the pins, the outline, the clocks or the power grid, and
 :doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
 

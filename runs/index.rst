@@ -181,6 +181,16 @@ cells and macros.
      - none
      - 0 router, deck not run
      - not counted
+   * - F2
+     - R12's final database, ECO of the second eco/0001 (renewal a cycle
+       later, four new registers) with 0002 and 0003 (commit cbb5556)
+     - edit placed, stopped in its detailed route, in :doc:`f2_eco`
+     - -255.2 (placement estimate)
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not counted
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1
@@ -195,7 +205,8 @@ cells and macros.
      - 808 of 864
      - :doc:`regress_release1_0`
    * - Q2
-     - release 1.1 (eco/0001 to 0003)
+     - release 1.1 (eco/0001 to 0003 of cbb5556; the first eco/0001 gave the
+       same runs)
      - 829 of 864
      - :doc:`regress_release1_1`
 
@@ -208,4 +219,4 @@ closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
 with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4) and
 :doc:`r12_rebuild` (release 1.0 rebuilt at the default thread count) and
-:doc:`f1_eco` (the first ECO of release 1.1).
+:doc:`f1_eco` and :doc:`f2_eco` (the first two ECO runs of release 1.1).
