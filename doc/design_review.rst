@@ -309,10 +309,11 @@ last rows give the mutants that the bench leaves alive and why.
      - Fixed in the design (eco/0001). A refused allocation renews the
        lowest-numbered stream whose range holds it, as an allocation does, in
        the next cycle from four new registers (the stream's number and a
-       valid bit). :doc:`interface`, table Requests that meet, and
+       valid bit). A confirmation of the renewed stream in that cycle adds no
+       second touch. :doc:`interface`, table Requests that meet, and
        :doc:`plan`, section Replay engine, now state it. The first version
        renewed the stream in the same cycle and missed setup by 357 ps after
-       layout (run F1).
+       layout (run F1). The ECO of this version is not closed (runs F2, F3).
      - ``+test=streams +seed=63`` (directed run of signoff/tpf_eco1.toml)
    * - Release 1.1 regression, cause 2: ``+test=slots`` seeds 33, 35, 40 and
        55 and ``+test=streams`` seeds 6, 41, 49, 68 and 71 (a stream started

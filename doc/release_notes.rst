@@ -85,9 +85,14 @@ version above, which renews the stream a cycle later from four new registers.
 It passes the same regression (829 of 864 runs, the same 35 listed seeds) and
 the bench's function checks. Its edit, F2 (``runs/f2_eco.rst``), added the
 four registers on clk_mc leaf buffers and placed 1,249 cells, but misses setup
-by 255 ps on the placement estimate: the renewal is held back when the same
-stream is confirmed, which puts the confirmation compare in front of the age
-update. That term must be removed before the ECO can close. Nothing of release 1.1 changes
+by 255 ps on the placement estimate: the renewal was held back when the same
+stream was confirmed, which put the confirmation compare in front of the age
+update. The landed eco/0001 takes that confirmation out of the age update's
+confirmation touch instead (F3, 634 new cells), and its placement estimate
+misses by 270 ps on the path from the allocation decision into the ages,
+whose new logic is deeper than release 1.0's and unsized. The age update must
+let the allocation select last, as release 1.0's does, before the ECO can
+close. Nothing of release 1.1 changes
 the ports, the pins, the outline, the clocks or the power grid, and
 :doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
 

@@ -5,20 +5,24 @@ passed through its range, and the next trigger there issued its entries again
 (+test=streams +seed=63, an address prefetched twice). The renewed stream is
 registered at the commit and renewed in the next cycle, so that the range
 compare does not reach the ages in one cycle. An allocation accepted in that
-cycle takes the renewal's place, and the renewal is dropped.
+cycle takes the renewal's place, and the renewal is dropped. A confirmation
+of the renewed stream in that cycle adds no second touch, so the renewal does
+not wait on the confirmation compare.
 
 diff --git a/rtl/tpf_replay_engine.sv b/rtl/tpf_replay_engine.sv
-index 1038877..f9b4497 100644
+index 1038877..bf7b0de 100644
 --- a/rtl/tpf_replay_engine.sv
 +++ b/rtl/tpf_replay_engine.sv
-@@ -820,6 +820,46 @@ module tpf_replay_engine
+@@ -820,7 +820,49 @@ module tpf_replay_engine
    logic [3:0] touch_allocate_age;
    logic [3:0] touch_confirm_age;
  
+-  assign stream_touch_confirm = stream_confirm & ~stream_allocate;
 +  // A refused allocation renews the lowest stream whose range holds it, as an
 +  // allocation would, but in the cycle after the commit to keep the range
-+  // compare off the ages. An allocation accepted in that cycle takes its place,
-+  // and a confirmation of the same stream renews it anyway.
++  // compare off the ages. An allocation accepted in that cycle takes its place.
++  // A confirmation of the renewed stream in that cycle adds no second touch,
++  // which keeps the confirmation compare off the renewal's select.
 +  localparam int STREAM_BITS = $clog2(STREAMS);
 +
 +  logic                   refresh_valid;
@@ -53,12 +57,14 @@ index 1038877..f9b4497 100644
 +    assign stream_refresh[s] = (refresh_stream == STREAM_BITS'(s));
 +  end
 +
-+  assign refresh_on = refresh_valid & !stream_confirm[refresh_stream];
++  assign refresh_on = refresh_valid;
 +  assign refresh_age = stream_age[refresh_stream];
-   assign stream_touch_confirm = stream_confirm & ~stream_allocate;
++  assign stream_touch_confirm = stream_confirm & ~stream_allocate
++                              & ~(stream_refresh & {STREAMS{refresh_valid & !allocation_accept}});
    assign touch_confirm = |stream_touch_confirm;
  
-@@ -898,6 +938,9 @@ module tpf_replay_engine
+   always_comb begin
+@@ -898,6 +940,9 @@ module tpf_replay_engine
        .release_registers    (stream_release[s]),
        .touch_allocate       (allocation_accept),
        .touch_allocate_age   (touch_allocate_age),

@@ -1,5 +1,5 @@
-F2: the edit of the second eco/0001
-===================================
+F2 and F3: the edits of the second and third eco/0001
+======================================================
 
 F2 is ``make build/eco1/routed.odb`` of commit cbb5556 on R12's final
 database: the patch that renews the stream a cycle after the refused
@@ -62,3 +62,38 @@ The renewal must therefore not wait on the confirmation in its cycle, for
 instance by letting a confirmation of the same stream count as that stream's
 renewal in the age update without a select on ``stream_confirm``. That is the
 next change to make, regress and take through the ECO.
+
+F3
+--
+
+F3 is the same edit of the third eco/0001 (the landed one): the renewal no
+longer waits on the confirmation. A confirmation of the renewed stream in the
+renewal's cycle is taken out of the age update's confirmation touch instead,
+so that the stream is touched once. With eco/0002 and 0003 it gives the same
+regression, 829 of 864 runs with the same 35 listed seeds
+(``runs/regress_release1_1.rst``), mutants 26 of 30 and 19 of 20 and coverage
+99.2% and 98.1% (the new survivor, 15, is the reset mutant whose proof did not
+finish within its minute under load, as doc/design_review.rst records).
+
+::
+
+   netlist_diff: 32 end points changed, 634 new cells, 634 new nets, 340 release nets reused
+   eco1: 634 cells added, 32 end points moved onto them
+   eco1: 265 cells of the replaced logic removed
+   eco1: 4 new registers hung on leaf drivers
+   eco1: 1037 nets to route
+
+.. image:: f3_eco.png
+   :width: 250
+
+On the placement estimate the worst setup path at SS reads -269.7 ps. It runs
+from ``u_replay/candidate_line[9]`` through the release's allocation decision
+(to 1,014 ps), then a release inverter that now drives the new cells too (172
+ps), and nine new cells of the age update to
+``u_replay/g_stream[0].u_stream/age[0]``. That path from ``allocation_accept``
+into the ages exists in release 1.0 as well, but the new age update is deeper
+and its synthesized cells are unsized. F3 was stopped before its detailed
+route. Whether the ECO stage's sizing recovers it was not measured; F1's
+sizing recovered 204 of 357 ps. The next step is to restructure the age
+update so that ``allocation_accept`` selects last, as in release 1.0, and to
+run the ECO to its end.

@@ -191,6 +191,15 @@ cells and macros.
      - none
      - not run
      - not counted
+   * - F3
+     - as F2, third eco/0001 (renewal not waiting on the confirmation)
+     - edit placed, stopped before its detailed route, in :doc:`f2_eco`
+     - -269.7 (placement estimate)
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not counted
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1
@@ -205,8 +214,8 @@ cells and macros.
      - 808 of 864
      - :doc:`regress_release1_0`
    * - Q2
-     - release 1.1 (eco/0001 to 0003 of cbb5556; the first eco/0001 gave the
-       same runs)
+     - release 1.1 (eco/0001 to 0003 as landed; the first and second
+       eco/0001 gave the same runs)
      - 829 of 864
      - :doc:`regress_release1_1`
 
@@ -219,4 +228,4 @@ closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
 with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4) and
 :doc:`r12_rebuild` (release 1.0 rebuilt at the default thread count) and
-:doc:`f1_eco` and :doc:`f2_eco` (the first two ECO runs of release 1.1).
+:doc:`f1_eco` and :doc:`f2_eco` (the ECO runs F1 to F3 of release 1.1).
