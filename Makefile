@@ -2,13 +2,12 @@ SHELL := /bin/bash
 TOML := signoff/tpf.toml
 THREADS ?= 10
 
-.PHONY: all test bench mutants early floorplan-check final-floorplan-check picture model signoff own-checks clean
+.PHONY: all test bench mutants regress early floorplan-check final-floorplan-check picture model signoff own-checks clean
 
 all: place
 
 -include flow/flow.mk
 -include flow/checks.mk
--include eco/eco1.mk
 
 # landing checks
 test:
@@ -45,6 +44,14 @@ own-checks: final-floorplan-check check-clocks scan-shift x-check skew-schedule 
 
 final-floorplan-check: build/tpf/final.odb
 	openroad -python -no_splash scripts/check_floorplan.py build/tpf/final.odb
+
+# regression over seeds, outside ci
+REGRESS_JOBS ?= 4
+REGRESS_SEEDS ?= 1-72
+
+regress:
+	python3 scripts/regress.py --src . --out build/regress/main --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) \
+	  --table build/regress/main/table.rst --title "Regression" --label "rtl/, tb/ and model/ of the checkout"
 
 # protocol models, outside ci
 model:

@@ -79,7 +79,7 @@
       "tb/tpf_tb_controller.sv",
       "tb/tpf_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 20,
     "plusargs": [

@@ -820,7 +820,49 @@ module tpf_replay_engine
   logic [3:0] touch_allocate_age;
   logic [3:0] touch_confirm_age;
 
-  assign stream_touch_confirm = stream_confirm & ~stream_allocate;
+  // A refused allocation renews the lowest stream whose range holds it, as an
+  // allocation would, but in the cycle after the commit to keep the range
+  // compare off the ages. An allocation accepted in that cycle takes its place.
+  // A confirmation of the renewed stream in that cycle adds no second touch,
+  // which keeps the confirmation compare off the renewal's select.
+  localparam int STREAM_BITS = $clog2(STREAMS);
+
+  logic                   refresh_valid;
+  logic [STREAM_BITS-1:0] refresh_stream;
+  logic [STREAM_BITS-1:0] covered_index;
+  logic                   refresh_on;
+  logic [3:0]             refresh_age;
+  logic [STREAMS-1:0]     stream_refresh;
+
+  always_comb begin
+    covered_index = '0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (stream_covered[s]) begin
+        covered_index = STREAM_BITS'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_valid <= 1'b0;
+    end else begin
+      refresh_valid <= |stream_covered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refresh_stream <= covered_index;
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_refresh
+    assign stream_refresh[s] = (refresh_stream == STREAM_BITS'(s));
+  end
+
+  assign refresh_on = refresh_valid;
+  assign refresh_age = stream_age[refresh_stream];
+  assign stream_touch_confirm = stream_confirm & ~stream_allocate
+                              & ~(stream_refresh & {STREAMS{refresh_valid & !allocation_accept}});
   assign touch_confirm = |stream_touch_confirm;
 
   always_comb begin
@@ -898,6 +940,9 @@ module tpf_replay_engine
       .release_registers    (stream_release[s]),
       .touch_allocate       (allocation_accept),
       .touch_allocate_age   (touch_allocate_age),
+      .refresh              (stream_refresh[s]),
+      .touch_refresh        (refresh_on),
+      .touch_refresh_age    (refresh_age),
       .touch_confirm        (touch_confirm),
       .touch_confirm_age    (touch_confirm_age),
       .age                  (stream_age[s]),

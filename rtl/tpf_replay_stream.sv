@@ -66,6 +66,9 @@ module tpf_replay_stream #(
 
   input  logic        touch_allocate,
   input  logic [3:0]  touch_allocate_age,
+  input  logic        refresh,
+  input  logic        touch_refresh,
+  input  logic [3:0]  touch_refresh_age,
   input  logic        touch_confirm,
   input  logic [3:0]  touch_confirm_age,
   output logic [3:0]  age,
@@ -399,17 +402,22 @@ module tpf_replay_stream #(
 
   // least recently used order, a permutation of 0 to STREAMS-1
   logic [3:0] age_step;
+  logic       touch_first;
+  logic       first_step;
 
-  assign age_step = {3'd0, touch_allocate & (age < touch_allocate_age)}
+  // touch_allocate settles late, so it selects after both compares
+  assign touch_first = touch_allocate | touch_refresh;
+  assign first_step = touch_allocate ? (age < touch_allocate_age) : (touch_refresh & (age < touch_refresh_age));
+  assign age_step = {3'd0, first_step}
                   + {3'd0, touch_confirm & (age < touch_confirm_age)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age <= 4'(INDEX);
-    end else if (allocate) begin
+    end else if (allocate | (refresh & touch_refresh & !touch_allocate)) begin
       age <= 4'd0;
     end else if (confirm & touch_confirm) begin
-      age <= {3'd0, touch_allocate};
+      age <= {3'd0, touch_first};
     end else begin
       age <= age + age_step;
     end

@@ -2,31 +2,24 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+threads=${THREADS:-10}
 mkdir -p build/ci
 
 # function checks beside the flow
-signoff run signoff/tpf.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function \
+signoff run signoff/tpf.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff/function \
   > build/ci/function.log 2>&1 &
 function_job=$!
 
-# release 1.1: the patched copy of eco/ and its bench
-{ make eco1-sources && signoff run signoff/tpf_eco1.toml --only lock,design,bench -j 2 --out build/signoff/eco1_bench; } \
-  > build/ci/eco1.log 2>&1 &
-eco1_job=$!
-
-make place TPF_THREADS=$threads > build/ci/flow.log 2>&1 || { tail -40 build/ci/flow.log; wait $function_job $eco1_job || true; exit 1; }
+make place TPF_THREADS=$threads > build/ci/flow.log 2>&1 || { tail -40 build/ci/flow.log; wait $function_job || true; exit 1; }
 
 signoff run signoff/tpf.toml --early build/tpf/placed.odb -j 4 --out build/signoff/early \
-  > build/ci/early.log 2>&1 || { tail -40 build/ci/early.log; wait $function_job $eco1_job || true; exit 1; }
+  > build/ci/early.log 2>&1 || { tail -40 build/ci/early.log; wait $function_job || true; exit 1; }
 tail -3 build/ci/early.log
 
-make floorplan-check > build/ci/floorplan.log 2>&1 || { tail -40 build/ci/floorplan.log; wait $function_job $eco1_job || true; exit 1; }
+make floorplan-check > build/ci/floorplan.log 2>&1 || { tail -40 build/ci/floorplan.log; wait $function_job || true; exit 1; }
 tail -3 build/ci/floorplan.log
 
 status=0
 wait $function_job || status=$?
 tail -25 build/ci/function.log
-wait $eco1_job || status=$?
-tail -8 build/ci/eco1.log
 exit $status

@@ -436,3 +436,13 @@ built = "build/tpf/views/tpf_scan_chains.txt"
 [[rebuilt]]
 committed = "views/skew_schedule.rst"
 built = "build/tpf/views/skew_schedule.rst"
+
+# directed runs beyond the bench's twelve: seeds that once failed, and the
+# tests of the repaired replay, metadata and configuration rules
+[[extra_bench]]
+top = "tpf_tb"
+files = ["model/tpf_model_pkg.sv", "model/tpf_model.sv", "tb/tpf_tb_ahb.sv", "tb/tpf_tb_mesh.sv", "tb/tpf_tb_controller.sv", "tb/tpf_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=streams +seed=63", "+test=slots +seed=35", "+test=yield +seed=2", "+test=yield +seed=24",
+            "+test=catch_up", "+test=one_issue", "+test=lookup_count", "+test=fab_reset_queue", "+test=region_change",
+            "+test=return_burst"]

@@ -1459,21 +1459,15 @@ module tpf_tb
     second = make_group(71, 24);
     filler = make_group(72, HELD_REGION * ENTRIES_PER_LINE - 48, 0);
 
-    // slowly enough that every sample reaches the index
-    u_mesh.idle_percent = 75;
+    // Every miss is sampled, and a sample holds its update queue entry until
+    // the index port is free for its write, so random gaps can fill the queue
+    // and drop a trigger's sample. One miss per three cycles keeps it short.
+    u_mesh.idle_percent = 0;
     u_mesh.enable = 1;
-    for (int position = 0; position < 12; position++) begin
-      send(filler[position]);
-    end
-    foreach (first[position]) begin
-      send(first[position]);
-    end
-    for (int position = 12; position < 36; position++) begin
-      send(filler[position]);
-    end
-    foreach (second[position]) begin
-      send(second[position]);
-    end
+    send_paced(filler, 0, 11, 3);
+    send_paced(first, 0, first.size() - 1, 3);
+    send_paced(filler, 12, 35, 3);
+    send_paced(second, 0, second.size() - 1, 3);
     drain();
     u_mesh.idle_percent = 0;
     u_mesh.enable = 1;
@@ -1797,6 +1791,7 @@ module tpf_tb
     int prefetch_count;
     logic [31:0] allocations;
     logic [31:0] dropped;
+    logic [31:0] samples_dropped;
     watchdog_us += 20.0;
     sequence_a = make_group(40, 48);
     wait_mc(300);
@@ -1808,14 +1803,19 @@ module tpf_tb
     u_model.repeat_window = 0;
 
     // learn four whole lines after the open line of the last pass
-    u_mesh.idle_percent = 75;
+    // Every miss must reach the index, so the misses are spaced at least two
+    // cycles apart. A burst of five samples would find the update queue full.
+    read_counter(COUNT_SAMPLES_DROPPED, samples_dropped);
+    u_mesh.idle_percent = 0;
     u_mesh.enable = 1;
     foreach (sequence_a[index]) begin
       send(sequence_a[index]);
+      wait_mc($urandom_range(2, 4));
     end
     wait_mc(300);
     drain();
     wait_md_idle();
+    expect_counter_unchanged(COUNT_SAMPLES_DROPPED, "samples_dropped", samples_dropped);
     set_ctrl(CTRL_REPLAY);
     u_model.recording = 0;
 
@@ -2581,6 +2581,11 @@ module tpf_tb
   endtask
 
 
+  // repaired rules of replay, metadata and configuration
+  `include "tpf_tb_replay_tests.svh"
+  `include "tpf_tb_metadata_tests.svh"
+  `include "tpf_tb_return_tests.svh"
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2602,6 +2607,12 @@ module tpf_tb
       "chains": test_chains();
       "registers": test_registers();
       "resets": test_resets();
+      "catch_up": test_catch_up();
+      "one_issue": test_one_issue();
+      "lookup_count": test_lookup_count();
+      "fab_reset_queue": test_fab_reset_queue();
+      "region_change": test_region_change();
+      "return_burst": test_return_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -79,6 +79,10 @@ module tpf_tb_controller
   logic [511:0] last_wdata = '0;
   bit wrote_since_reset = 0;
 
+  // run of edges at which the yield kept mc_md_valid low
+  bit yield_held = 0;
+  longint yield_start = 0;
+
   initial begin
     mc_pf_ready = 1'b0;
     mc_md_ready = 1'b0;
@@ -255,6 +259,13 @@ module tpf_tb_controller
         fail($sformatf("metadata command to %h presented after mc_dq_level %0d above threshold %0d", mc_md_addr, dq_sample[2], dq_threshold));
       end
       if (md_new && !mc_md_write) begin
+        longint presentable;
+        // A read chosen before a yield keeps its tag through it, so tags are
+        // judged at the first edge at which the read could have been presented.
+        presentable = cycle;
+        if (yield_held) begin
+          presentable = (yield_start > md_last_transfer + 4) ? yield_start : md_last_transfer + 4;
+        end
         if (read_busy[mc_md_tag]) begin
           fail($sformatf("read of %h on tag %0d, which has a read outstanding", mc_md_addr, mc_md_tag));
         end
@@ -264,7 +275,7 @@ module tpf_tb_controller
           end
         end
         for (int tag = 0; tag < int'(mc_md_tag); tag++) begin
-          if (!read_busy[tag] && read_returned[tag] < cycle - 6) begin
+          if (!read_busy[tag] && read_returned[tag] < presentable - 6) begin
             fail($sformatf("read of %h on tag %0d while tag %0d is free", mc_md_addr, mc_md_tag, tag));
             break;
           end
@@ -358,6 +369,11 @@ module tpf_tb_controller
       pf_transfers++;
       tpf_tb.u_model.prefetch(mc_pf_addr);
     end
+
+    if (dq_sample[2] > 6'(dq_threshold) && !yield_held) begin
+      yield_start = cycle;
+    end
+    yield_held = dq_sample[2] > 6'(dq_threshold);
 
     md_valid_before = mc_md_valid;
     md_transfer_before = md_transfer;
