@@ -43,7 +43,7 @@ signoff: views
 own-checks: final-floorplan-check check-clocks scan-shift x-check skew-schedule check-views
 
 final-floorplan-check: build/tpf/final.odb
-	openroad -python -no_splash scripts/check_floorplan.py build/tpf/final.odb
+	openroad -python -no_splash scripts/check_floorplan.py build/tpf/final.odb --routed
 
 # regression over seeds, outside ci
 REGRESS_JOBS ?= 4

@@ -447,6 +447,6 @@ two properties of the views bear on integration.
        fills loses that history line.
      - A controller that holds a metadata read for many misses sees one lost
        history line, with break set on the next, as doc/interface.rst states.
-   * - ``+test=streams`` fails at many seeds other than the bench's, because
-       no stream follows a sequence beyond the eighth.
+   * - With three or more sequences interleaved at full rate, a sequence can
+       get no stream, because two line registers serve all streams.
      - Coverage with many interleaved streams varies with the miss pattern.

@@ -95,6 +95,12 @@ must also stay low until every clear that it starts is done, which is 15 ns for
 the FIFO and 30 ns for the configuration crossing. The minimums add a third of
 that again as margin.
 
+The fabric addresses no transfer to the block while ``rst_fab_n`` is low or
+before the fifth clk_fab edge after it rises. The release acts at the third
+clk_fab edge after the pin rises, or the fourth with metastability, and a
+transfer addressed while the reset acts or at that edge is not performed,
+although its data phase ends OKAY.
+
 Controller
 ----------
 

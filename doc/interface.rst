@@ -260,9 +260,10 @@ Every command obeys the following rules.
        apart, and at least five when the second is a history write, which
        first reads its line from the metadata cache.
    * - yield
-     - ``mc_md_valid`` rises at an edge only if the value of ``mc_dq_level``
-       sampled at the edge before was at most ``dq_threshold``. A command
-       already presented is not withdrawn when the level rises.
+     - A command is presented at an edge (``mc_md_valid`` falls after every
+       transfer) only if the value of ``mc_dq_level`` sampled at the edge
+       before was at most ``dq_threshold``. A command already presented is
+       not withdrawn when the level rises.
    * - startup
      - No command is presented while STATUS.cfg_loaded is clear, nor in the
        2,048 clk_mc cycles after the release of ``rst_mc_n`` takes effect.
@@ -279,7 +280,8 @@ Every command obeys the following rules.
        read of the same operation, and no other read of that bucket is
        presented until that write is accepted.
 
-Order among commands is otherwise free. The scheduler's preferences (stream
+Order among commands is otherwise free, except that history writes keep the
+order in which their lines filled. The scheduler's preferences (stream
 reads, then history writes, then index traffic, writes first while twelve or
 more lines wait, and row batching) are a matter of throughput, and a test must
 not depend on them beyond the workload figures and the rule that no line is lost
@@ -324,6 +326,13 @@ its data phase in the next cycle.
      - Two-cycle ERROR with no wait state before it. Nothing changes.
    * - any, during the clk_fab reset
      - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY.
+   * - any, addressed during the clk_fab reset or at the edge at which its
+       release acts (the third clk_fab edge after ``rst_fab_n`` rises, the
+       fourth with metastability)
+     - Not performed, yet ``ahb_hreadyout`` rises at the release edge and the
+       data phase ends OKAY. A write is lost, and a read returns the previous
+       ``ahb_hrdata``. The fabric addresses no transfer to the block while
+       ``rst_fab_n`` is low or before the fifth clk_fab edge after it rises.
 
 Registers
 ---------
@@ -567,9 +576,10 @@ cache slot holds a dirty line, or a read of the same line number, presented
 before the line was full, still waits for ``mc_md_ready``. The open line is
 never written, and clearing record_enable leaves it open.
 
-The recorded miss whose count among recorded misses since the last reset is a
-multiple of 2^k is sampled and recorded in the index with its own history
-position. The count runs modulo 128, so a change of k keeps to the same misses.
+The recorded miss whose count among recorded misses is a multiple of 2^k is
+sampled and recorded in the index with its own history position. The count
+starts from 0 at the first recorded miss after the clk_mc reset and runs modulo
+128, so a change of k keeps to the same misses.
 
 Every prefetch address is the entry that a history line holds at a position
 after a trigger. The trigger is a miss whose index entry points to a history
@@ -713,7 +723,10 @@ Resets.
    * - read return
      - Ignored during reset, and dropped in the quiet period.
    * - AHB-Lite
-     - As in AHB-Lite. Counters and STATUS read zero as in Registers.
+     - ``ahb_hreadyout`` is low and ``ahb_hresp`` OKAY during the clk_fab
+       reset, where AHB-Lite has the slave drive HREADYOUT high. Transfers
+       addressed then or at the release edge are not performed (see
+       AHB-Lite). Counters and STATUS read zero as in Registers.
 
 .. list-table:: Reset of one domain alone, at the ports
    :header-rows: 1
@@ -739,7 +752,9 @@ Workload figures
 
 The workload run holds ``mesh_miss_valid`` high, ``mc_pf_ready`` high and
 ``mc_dq_level`` below ``dq_threshold`` for at least 50,000 clk_mc cycles after
-warm-up, and prints these lines, each rounded to the nearest integer.
+warm-up, and prints these lines, each rounded to the nearest integer. The
+misses are one sequence of 1,200 distinct line addresses repeated, with
+record_enable, replay_enable and index_enable set and sample_shift 5.
 
 .. list-table:: Workload figures
    :header-rows: 1

@@ -138,9 +138,9 @@ Index cache
 
 The index cache holds one entry per set in the 2048x39 macro: valid (bit 38),
 tag (bits 37:26) and history pointer (bits 25:0). The pointer is a 22-bit line
-and a 4-bit entry offset. After a clk_mc reset the sweep writes a zero entry to
-every set, one per cycle for 2,048 cycles, and the index port does nothing else
-meanwhile.
+in bits 25:4 and a 4-bit entry offset in bits 3:0. After a clk_mc reset the
+sweep writes a zero entry to every set, one per cycle for 2,048 cycles, and the
+index port does nothing else meanwhile.
 
 A miss is looked up while replay_enable and STATUS.cfg_loaded are set and the
 sweep is done. A miss is sampled when it is recorded (see History line) and its
@@ -611,22 +611,22 @@ Memories
      - ``fakeram7_2048x39``
      - 20.33 x 166.60
      - one entry per set
-     - scheduled early
+     - same target as the registers
    * - metadata data 0 to 3
      - ``fakeram_256x128``
      - 16.72 x 84.00
      - one quarter of each line
-     - scheduled early
+     - same target as the registers
    * - metadata tag
      - ``fakeram7_256x34``
      - 8.93 x 42.00
      - tag entry per line
-     - scheduled early
+     - same target as the registers
    * - replay buffer
      - ``fakeregfile_128x64``
      - 8.36 x 33.60
      - stream queues, two-port
-     - scheduled early
+     - same target as the registers
 
 Each macro sits behind its wrapper (``tpf_sram_2048x39``, ``tpf_sram_256x128``,
 ``tpf_sram_256x34``, ``tpf_rf_128x64``), and simulation uses behavioral models of
@@ -787,8 +787,8 @@ registers. The figures rest on the typical-only macro model and are estimates.
      - ps
    * - clk_mc period less setup uncertainty
      - 1,215
-   * - capture clock 30 ps after the macro clock
-     - +30
+   * - capture clock 11 ps before the macro clock, as routed in run R11
+     - -11
    * - macro read, derated
      - -240
    * - wire from read pins over 67 um of the macro edge
@@ -802,12 +802,14 @@ registers. The figures rest on the typical-only macro model and are estimates.
    * - 5% OCV on the 195 ps of cells and wire
      - -10
    * - slack
-     - 800
+     - 759
 
-The address side of cycle 0 loses the 30 ps instead and needs 50 ps of setup at
-the macro. It runs from the FIFO output register through the hash and the
-lookup or write mux to address pins about 100 um away. The path is kept to one
-cycle by placing the sampler between the mesh pins and the index read pins.
+The index macro's clock pin arrives at 338.6 ps late in run R11, against the
+registers' median of 327.5 ps (section Window). The address side of cycle 0
+gains those 11 ps and needs 50 ps of setup at the macro. It runs from the FIFO
+output register through the hash and the lookup or write mux to address pins
+about 100 um away. The path is kept to one cycle by placing the sampler between
+the mesh pins and the index read pins.
 
 Ports
 ~~~~~

@@ -13,7 +13,7 @@ CHECK_OPENROAD = TPF_BUILD=$(CHECK_DIR) TPF_THREADS=$(CHECK_THREADS) TPF_CHECK_O
 # gate models from the slow corner's lvt and slvt functions
 CHECK_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-.PHONY: check-clocks skew-schedule scan-shift x-check
+.PHONY: check-clocks skew-schedule scan-shift x-check floorplan-cases
 
 check-clocks:
 	mkdir -p $(CHECK_DIR)
@@ -33,3 +33,22 @@ scan-shift: $(CHECK_DIR)/cells.v
 
 x-check: $(CHECK_DIR)/cells.v
 	python3 scripts/x_check.py $(CHECK_NETLIST) $(CHECK_DIR)/cells.v $(CHECK_DIR)/x_check
+
+# the floorplan check on its bad cases, which it must fail
+FLOORPLAN_CASES = $(CHECK_DIR)/floorplan_cases
+
+floorplan-cases: $(TPF_BUILD)/placed.odb
+	mkdir -p $(FLOORPLAN_CASES)
+	ln -sf $(abspath $<) $(FLOORPLAN_CASES)/placed.odb
+	TPF_BUILD=$(FLOORPLAN_CASES) openroad -no_init -no_splash -exit -log $(FLOORPLAN_CASES)/floorplan_bad.log tests/cases/floorplan_bad.tcl
+	! openroad -python -no_splash scripts/check_floorplan.py $(FLOORPLAN_CASES)/floorplan_bad.odb > $(FLOORPLAN_CASES)/floorplan_bad.out
+	grep "^FAIL index cache .* is R0, not MX" $(FLOORPLAN_CASES)/floorplan_bad.out
+	grep "^FAIL pin mesh_miss_valid is on the south side" $(FLOORPLAN_CASES)/floorplan_bad.out
+	grep "^FAIL chain 3 does not reach" $(FLOORPLAN_CASES)/floorplan_bad.out
+	grep "^FAIL row halo_row enters the halo" $(FLOORPLAN_CASES)/floorplan_bad.out
+	TPF_BUILD=$(FLOORPLAN_CASES) openroad -no_init -no_splash -exit -log $(FLOORPLAN_CASES)/floorplan_wire_bad.log tests/cases/floorplan_wire_bad.tcl
+	! openroad -python -no_splash scripts/check_floorplan.py $(FLOORPLAN_CASES)/floorplan_wire_bad.odb > $(FLOORPLAN_CASES)/floorplan_wire_bad.out
+	grep "^FAIL signal net mesh_miss_valid is wired on M8" $(FLOORPLAN_CASES)/floorplan_wire_bad.out
+	! openroad -python -no_splash scripts/check_floorplan.py $(FLOORPLAN_CASES)/placed.odb --routed > $(FLOORPLAN_CASES)/unrouted.out
+	grep "^FAIL routed wires: none in a database that should be routed" $(FLOORPLAN_CASES)/unrouted.out
+	@echo "floorplan-cases: the floorplan check failed on each bad case"

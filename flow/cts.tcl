@@ -56,8 +56,8 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # macro clock pins come off the tree
-# They are hung back on it after the tree is built, at an earlier tap, so
-# that the macros are clocked ahead of their registers.
+# The schedule stage hangs each one back on it through its own buffer, at the
+# tap that gives the registers' target, so no macro carries an offset.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -93,6 +93,8 @@ module tpf_metadata_cache
   logic lookup_request;
   logic pack_request;
   logic wb_request;
+  logic pack_first;
+  logic fill_take;
   logic fill_write;
   logic grant_pack;
   logic grant_wb;
@@ -103,12 +105,25 @@ module tpf_metadata_cache
   assign lookup_request = lookup_valid & lookup_hit;
   assign pack_request = pack_valid & ~pack_slot_dirty & ~sweep_active;
   assign wb_request = wb_valid & ~sweep_active;
-  assign fill_write = fill_valid & ~fill_slot_dirty & ~sweep_active;
 
-  assign grant_pack = pack_request & ~fill_valid;
-  assign grant_wb = wb_request & ~fill_valid & ~pack_request;
-  assign grant_chain = chain_valid & ~fill_valid & ~pack_request & ~wb_request;
-  assign grant_lookup = lookup_request & ~fill_valid & ~pack_request & ~wb_request & ~chain_valid & ~sweep_active;
+  // A full line that a fill kept off the port takes it in the next cycle, and
+  // a fill in that cycle is not written, because a return cannot wait. Its
+  // requester still takes the line from the return.
+  assign fill_take = fill_valid & ~pack_first;
+  assign fill_write = fill_take & ~fill_slot_dirty & ~sweep_active;
+
+  assign grant_pack = pack_request & ~fill_take;
+  assign grant_wb = wb_request & ~fill_take & ~pack_request;
+  assign grant_chain = chain_valid & ~fill_take & ~pack_request & ~wb_request;
+  assign grant_lookup = lookup_request & ~fill_take & ~pack_request & ~wb_request & ~chain_valid & ~sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_first <= 1'b0;
+    end else begin
+      pack_first <= pack_request & fill_take;
+    end
+  end
 
   // A chain read during the sweep is granted, reads nothing and reports a miss.
   assign chain_access = grant_chain & ~sweep_active;
@@ -153,7 +168,7 @@ module tpf_metadata_cache
   always_comb begin
     if (sweep_active) begin
       port_slot = sweep_slot;
-    end else if (fill_valid) begin
+    end else if (fill_take) begin
       port_slot = fill_slot;
     end else if (pack_request) begin
       port_slot = pack_slot;
@@ -166,8 +181,8 @@ module tpf_metadata_cache
     end
   end
 
-  assign write_tag = fill_valid ? fill_line[21:8] : pack_line[21:8];
-  assign write_data = fill_valid ? fill_data : pack_data;
+  assign write_tag = fill_take ? fill_line[21:8] : pack_line[21:8];
+  assign write_data = fill_take ? fill_data : pack_data;
 
   // tag entry: zero above bit 20, generation, reserved bit 15, valid, tag
   always_comb begin

@@ -75,6 +75,8 @@ module tpf_replay_engine
   logic [STREAMS-1:0] stream_pending;
   logic [STREAMS-1:0] stream_duplicate;
   logic [STREAMS-1:0] stream_duplicate_next;
+  logic [STREAMS-1:0] stream_ahead;
+  logic [3:0]         stream_ahead_offset [STREAMS];
   logic [STREAMS-1:0] stream_covered;
   logic [STREAMS-1:0] stream_near;
   logic [STREAMS-1:0] stream_owns;
@@ -166,9 +168,14 @@ module tpf_replay_engine
   logic [21:0] line_index [2];
   logic [3:0]  line_offset [2];
   logic [39:0] line_entry [2];
+  logic [39:0] line_entry_after [2];
   logic [1:0]  line_first;
   logic [1:0]  line_low;
   logic [1:0]  line_last;
+  logic [1:0]  line_after_last;
+  logic [1:0]  line_push;
+  logic [1:0]  line_issue_after;
+  logic [1:0]  line_truncate;
   logic [1:0]  line_held;
   logic [1:0]  line_available;
   logic [1:0]  line_target;
@@ -357,11 +364,13 @@ module tpf_replay_engine
 
   // A chained line claims its whole line from its commit, before the first
   // entry moves its stream's issue position there.
+  logic [1:0] line_on_candidate;
   logic [1:0] line_claim;
   logic       claimed;
 
   for (genvar r = 0; r < 2; r++) begin : g_claim
-    assign line_claim[r] = line_busy[r] & line_chained[r] & !line_drop[r] & (line_index[r] == candidate_line);
+    assign line_on_candidate[r] = line_busy[r] & !line_drop[r] & (line_index[r] == candidate_line);
+    assign line_claim[r] = line_on_candidate[r] & line_chained[r];
   end
 
   assign claimed = |line_claim;
@@ -374,6 +383,31 @@ module tpf_replay_engine
   assign allocation_accept = allocation_want & register_free;
   assign bypass = allocation_accept & !port_full & !writer_push;
   assign allocation_commit = allocation_accept & (!bypass | ({1'b0, start_offset} + 5'd1 < {1'b0, candidate_end}));
+
+  // A line register behind the new stream on its line ends before the start.
+  // One that would reach the start in the next cycle is freed.
+  assign line_truncate = line_on_candidate & ~candidate_target & {2{allocation_accept}};
+
+  // A new stream behind a live one on its line ends before that stream's
+  // expected position. Its register is left free if nothing remains to issue.
+  logic [12:0] position_taken;
+  logic [3:0]  allocation_end;
+  logic        allocation_busy;
+
+  always_comb begin
+    for (int i = 0; i <= 12; i++) begin
+      position_taken[i] = (4'(i) >= candidate_end);
+      for (int s = 0; s < STREAMS; s++) begin
+        position_taken[i] = position_taken[i] | (stream_ahead[s] & (4'(i) >= stream_ahead_offset[s]));
+      end
+    end
+    allocation_end = 4'd12;
+    for (int i = 11; i >= 0; i--) begin
+      if (position_taken[i]) begin
+        allocation_end = 4'(i);
+      end
+    end
+  end
 
   assign event_allocation = allocation_accept;
   assign event_allocation_dropped = (allocation_want & !register_free) | candidate_dropped;
@@ -616,10 +650,19 @@ module tpf_replay_engine
     end
   end
 
+  // A skipping line issues its next entry in the same cycle, so that a stream
+  // confirmed in every cycle gets ahead again. Not on the last two entries, nor
+  // in an allocation cycle, so that the skip never ends a line nor passes the
+  // start of a new stream.
+  logic [1:0] line_skip_issue;
+
   for (genvar r = 0; r < 2; r++) begin : g_skip
     assign line_skip_candidate[r] = line_busy[r] & line_active[r] & !line_drop[r] & line_owner_idle[r]
                                   & miss_valid & line_entry_match[r];
   end
+
+  assign line_skip_issue[0] = !line_last[0] & !line_after_last[0] & !candidate_allocate;
+  assign line_skip_issue[1] = !line_last[1] & !line_after_last[1] & !candidate_allocate & !line_skip_candidate[0];
 
   assign line_skip[0] = line_skip_candidate[0];
   assign line_skip[1] = line_skip_candidate[1] & !line_skip_candidate[0];
@@ -628,7 +671,8 @@ module tpf_replay_engine
   assign confirm_hit = (|stream_match) | (|line_skip);
   assign stream_confirm = stream_match & ~(stream_match - STREAMS'(1));
 
-  assign line_eligible = line_busy & line_active & ~line_drop & line_owner_can_take & ~line_skip_candidate;
+  assign line_eligible = line_busy & line_active & ~line_drop & line_owner_can_take
+                       & ~(line_skip_candidate & ~line_skip_issue);
 
   // An allocation candidate closes the writer unless a live stream is on its
   // line, where it is most likely a duplicate. If it starts all the same, the
@@ -636,8 +680,10 @@ module tpf_replay_engine
   assign writer_open = !(candidate_allocate & !candidate_near) & !port_full;
   assign writer_push = writer_open & (|line_eligible);
   assign pick_second = line_eligible[1] & (!line_eligible[0] | served_first);
-  assign line_issue[0] = (writer_open & line_eligible[0] & !pick_second) | line_skip[0];
-  assign line_issue[1] = (writer_open & pick_second) | line_skip[1];
+  assign line_push[0] = writer_open & line_eligible[0] & !pick_second;
+  assign line_push[1] = writer_open & pick_second;
+  assign line_issue = line_push | line_skip;
+  assign line_issue_after = line_push & line_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -647,11 +693,21 @@ module tpf_replay_engine
     end
   end
 
+  logic [39:0] line_issue_entry [2];
+  logic [1:0]  line_issue_first;
+  logic [3:0]  line_issue_offset [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_issue_entry
+    assign line_issue_entry[r] = line_skip[r] ? line_entry_after[r] : line_entry[r];
+    assign line_issue_first[r] = line_first[r] & !line_skip[r];
+    assign line_issue_offset[r] = line_offset[r] + {3'd0, line_skip[r]};
+  end
+
   assign writer_stream = pick_second ? line_owner[1] : line_owner[0];
-  assign writer_entry = pick_second ? line_entry[1] : line_entry[0];
-  assign writer_first = pick_second ? line_first[1] : line_first[0];
+  assign writer_entry = pick_second ? line_issue_entry[1] : line_issue_entry[0];
+  assign writer_first = pick_second ? line_issue_first[1] : line_issue_first[0];
   assign writer_line = pick_second ? line_index[1] : line_index[0];
-  assign writer_offset = pick_second ? line_offset[1] : line_offset[0];
+  assign writer_offset = pick_second ? line_issue_offset[1] : line_issue_offset[0];
 
   // the waiting line of a stream takes over when its active line ends
   assign line_activate[0] = line_issue[1] & line_last[1] & line_busy[0] & !line_active[0]
@@ -692,6 +748,14 @@ module tpf_replay_engine
 
   assign allocation_offset = start_offset + {3'd0, bypass};
 
+  // both cases from start_offset, so that bypass only selects
+  logic start_free;
+  logic after_start_free;
+
+  assign start_free = !position_taken[start_offset];
+  assign after_start_free = (start_offset < 4'd12) & !position_taken[start_offset + 4'd1];
+  assign allocation_busy = bypass ? after_start_free : start_free;
+
   // a chained line also starts after the entries its stream's misses have passed
   assign chain_offset = first_valid ? first_offset : 4'd0;
 
@@ -703,15 +767,19 @@ module tpf_replay_engine
       .load           (replay_on & (source_result | source_return) & line_target[r]),
       .load_data      (load_data[479:0]),
       .commit         (line_commit[r]),
+      .commit_busy    (!candidate_target[r] | allocation_busy),
       .commit_owner   (candidate_target[r] ? chosen_index : arrival_stream),
       .commit_line    (candidate_target[r] ? candidate_line : load_line),
       .commit_offset  (candidate_target[r] ? allocation_offset : chain_offset),
-      .commit_end     (candidate_target[r] ? candidate_end : load_end),
+      .commit_end     (candidate_target[r] ? allocation_end : load_end),
       .commit_active  (candidate_target[r] | arrival_active),
       .commit_chained (!candidate_target[r]),
       .issue          (line_issue[r]),
+      .issue_after    (line_issue_after[r]),
       .activate       (line_activate[r]),
       .release_line   (line_release[r]),
+      .truncate       (line_truncate[r]),
+      .truncate_end   (start_offset),
       .miss_addr      (miss_addr),
       .entry_match    (line_entry_match[r]),
       .busy           (line_busy[r]),
@@ -720,9 +788,11 @@ module tpf_replay_engine
       .line           (line_index[r]),
       .offset         (line_offset[r]),
       .entry          (line_entry[r]),
+      .entry_after    (line_entry_after[r]),
       .first          (line_first[r]),
       .low            (line_low[r]),
       .last           (line_last[r]),
+      .after_last     (line_after_last[r]),
       .chained        (line_chained[r])
     );
   end
@@ -932,6 +1002,8 @@ module tpf_replay_engine
       .candidate_next_offset (candidate_first_offset + 4'd1),
       .duplicate            (stream_duplicate[s]),
       .duplicate_next       (stream_duplicate_next[s]),
+      .ahead                (stream_ahead[s]),
+      .ahead_offset         (stream_ahead_offset[s]),
       .covered              (stream_covered[s]),
       .arrival_line         (load_line),
       .arrival_near         (stream_near[s]),

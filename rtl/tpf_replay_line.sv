@@ -7,6 +7,7 @@ module tpf_replay_line (
   input  logic [479:0] load_data,
 
   input  logic         commit,
+  input  logic         commit_busy,
   input  logic [3:0]   commit_owner,
   input  logic [21:0]  commit_line,
   input  logic [3:0]   commit_offset,
@@ -15,8 +16,11 @@ module tpf_replay_line (
   input  logic         commit_chained,
 
   input  logic         issue,
+  input  logic         issue_after,
   input  logic         activate,
   input  logic         release_line,
+  input  logic         truncate,
+  input  logic [3:0]   truncate_end,
 
   input  logic [39:0]  miss_addr,
   output logic         entry_match,
@@ -27,9 +31,11 @@ module tpf_replay_line (
   output logic [21:0]  line,
   output logic [3:0]   offset,
   output logic [39:0]  entry,
+  output logic [39:0]  entry_after,
   output logic         first,
   output logic         low,
   output logic         last,
+  output logic         after_last,
   output logic         chained
 );
 
@@ -65,6 +71,13 @@ module tpf_replay_line (
     line <= commit_line;
   end
 
+  // a skipped entry issues the one after it in the same cycle
+  logic [3:0] offset_after;
+  logic [3:0] offset_two;
+
+  assign offset_after = offset + 4'd1;
+  assign offset_two = offset + 4'd2;
+
   // issue pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,14 +88,14 @@ module tpf_replay_line (
       offset <= 4'd0;
       line_end <= 4'd0;
     end else if (commit) begin
-      busy <= 1'b1;
+      busy <= commit_busy;
       active <= commit_active;
       chained <= commit_chained;
       owner <= commit_owner;
       offset <= commit_offset;
       line_end <= commit_end;
     end else begin
-      if (release_line | (issue & last)) begin
+      if (release_line | (issue & last) | (truncate & ({1'b0, offset} + 5'd1 >= {1'b0, truncate_end}))) begin
         busy <= 1'b0;
       end
 
@@ -91,12 +104,17 @@ module tpf_replay_line (
       end
 
       if (issue) begin
-        offset <= offset + 4'd1;
+        offset <= issue_after ? offset_two : offset_after;
+      end
+
+      if (truncate & (truncate_end < line_end)) begin
+        line_end <= truncate_end;
       end
     end
   end
 
   assign entry = (offset < 4'd12) ? entries[offset] : 40'd0;
+  assign entry_after = (offset_after < 4'd12) ? entries[offset_after] : 40'd0;
 
   // every entry is compared with the miss, so that the offset selects one bit
   logic [11:0] entry_equal;
@@ -110,6 +128,7 @@ module tpf_replay_line (
   end
   assign first = chained & (offset == 4'd0);
   assign last = (offset + 4'd1 == line_end);
+  assign after_last = (offset + 4'd2 == line_end);
 
   // the next line is asked for six entries before the end, which covers the
   // request register, a lost arbitration at the cache port and the two-cycle read

@@ -56,6 +56,8 @@ module tpf_replay_stream #(
   input  logic [3:0]  candidate_next_offset,
   output logic        duplicate,
   output logic        duplicate_next,
+  output logic        ahead,
+  output logic [3:0]  ahead_offset,
   input  logic        covered,
   input  logic [21:0] arrival_line,
   output logic        arrival_near,
@@ -304,6 +306,10 @@ module tpf_replay_stream #(
 
   assign duplicate_next = live & (range_wraps ? (next_above_expected | next_below_issue)
                                               : (next_above_expected & next_below_issue));
+
+  // an allocation behind this stream on its line stops before the expected position
+  assign ahead = live & line_at_expected & (expected_offset > candidate_offset);
+  assign ahead_offset = expected_offset;
 
   // end of life
   logic drained;

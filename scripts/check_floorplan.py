@@ -1,16 +1,18 @@
 import re
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
 
+with open("signoff/tpf.limits.toml", "rb") as limits:
+    TOP_SIGNAL_LAYER = tomllib.load(limits)["routing"]["top_layer"]
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
 ASPECT = (1.5, 1.7)
 HALO_UM = 5.0
 EDGE_UM = 1.0
 CHAINS = 8
-TOP_SIGNAL_LAYER = "M7"
 SIDES = {
     "north": ["mesh_*", "clk_mesh", "rst_mesh_n"],
     "south": ["mc_*", "clk_mc", "rst_mc_n"],
@@ -48,6 +50,7 @@ def matches(name, patterns):
 tech = Tech()
 design = Design(tech)
 design.readDb(sys.argv[1])
+expect_routed = "--routed" in sys.argv[2:]
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
@@ -116,20 +119,91 @@ for bterm in block.getBTerms():
             if box.getTechLayer().getRoutingLevel() > tech.getDB().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel():
                 fail(f"pin {name} is on {box.getTechLayer().getName()}")
 
-# routing layers: settings of the flow and any signal wire
+# routing layers of the flow
 with open("flow/common.tcl") as settings:
     layers = re.findall(r"set_routing_layers -signal (\w+)-(\w+) -clock (\w+)-(\w+)", settings.read())
 top_allowed = tech.getDB().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
 if not layers or any(tech.getDB().getTech().findLayer(layers[0][index]).getRoutingLevel() > top_allowed for index in (1, 3)):
     fail(f"flow routes signals or clocks above {TOP_SIGNAL_LAYER}: {layers}")
-top_level = tech.getDB().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+
+# routed signal and clock wires
+# A wire that does not decode to its end fails the check, because a layer
+# check that reads nothing would pass any database.
+WIRE_LAYER_OPCODES = (
+    odb.dbWireDecoder.PATH,
+    odb.dbWireDecoder.JUNCTION,
+    odb.dbWireDecoder.SHORT,
+    odb.dbWireDecoder.VWIRE,
+    odb.dbWireDecoder.POINT,
+    odb.dbWireDecoder.POINT_EXT,
+    odb.dbWireDecoder.RECT,
+)
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    shapes = 0
+    layers = set()
+    for _ in range(wire.length() + 1):
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return shapes, layers
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+        elif opcode == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
+        elif opcode in WIRE_LAYER_OPCODES:
+            layer = decoder.getLayer()
+        else:
+            continue
+        if layer is None:
+            raise RuntimeError(f"opcode {opcode} has no layer")
+        shapes += 1
+        layers.add(layer.getName())
+    raise RuntimeError(f"no end of wire after {wire.length()} opcodes")
+
+
+routed = 0
+routed_layers = set()
+unread = []
+above_top = []
 for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None:
+    if net.getSigType() in ("POWER", "GROUND"):
         continue
-    for shape in odb.getWireShapes(net.getWire()) if hasattr(odb, "getWireShapes") else []:
-        if shape.getTechLayer().getRoutingLevel() > top_level:
-            fail(f"signal net {net.getName()} is wired on {shape.getTechLayer().getName()}")
-            break
+    wire = net.getWire()
+    if wire is None or wire.length() == 0:
+        continue
+    try:
+        shapes, layers = wire_layers(wire)
+    except Exception as error:
+        unread.append(f"{net.getName()} ({error})")
+        continue
+    if shapes == 0:
+        unread.append(f"{net.getName()} (no segment or via in {wire.length()} opcodes)")
+        continue
+    routed += 1
+    routed_layers |= layers
+    high = sorted(layer for layer in layers if tech.getDB().getTech().findLayer(layer).getRoutingLevel() > top_allowed)
+    if high:
+        above_top.append(f"{net.getName()} is wired on {' '.join(high)}")
+for message in above_top[:10]:
+    fail(f"signal net {message}, above {TOP_SIGNAL_LAYER}")
+if len(above_top) > 10:
+    fail(f"{len(above_top)} signal nets in all are wired above {TOP_SIGNAL_LAYER}")
+for message in unread[:10]:
+    fail(f"cannot read the wire of net {message}")
+if len(unread) > 10:
+    fail(f"cannot read the wires of {len(unread)} nets in all")
+if routed:
+    used = sorted(routed_layers, key=lambda layer: tech.getDB().getTech().findLayer(layer).getRoutingLevel())
+    print(f"routed wires: {routed} signal and clock nets read, on {' '.join(used)}")
+elif not unread and expect_routed:
+    fail("routed wires: none in a database that should be routed")
+elif not unread:
+    print("routed wires: none in the database, so no wire is compared with the top signal layer")
+
+# grid layers
 grid_layers = {wire.getTechLayer().getName() for net in block.getNets() if net.isSpecial() for swire in net.getSWires() for wire in swire.getWires() if not wire.isVia()}
 for layer in ("M8", "M9"):
     if layer not in grid_layers:

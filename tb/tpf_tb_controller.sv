@@ -36,6 +36,7 @@ module tpf_tb_controller
   bit mc_reset_window = 0;
   bit check_history = 1;
   bit check_read_order = 1;
+  bit burst_returns = 0;
 
   // dram and reads outstanding
   logic [511:0] dram [logic [39:0]];
@@ -78,6 +79,11 @@ module tpf_tb_controller
   logic [5:0] dq_sample [3];
   logic [511:0] last_wdata = '0;
   bit wrote_since_reset = 0;
+
+  // tags of the burst being returned
+  bit burst_tags [16];
+  int burst_left = 0;
+  longint bursts = 0;
 
   // run of edges at which the yield kept mc_md_valid low
   bit yield_held = 0;
@@ -229,7 +235,9 @@ module tpf_tb_controller
     bit md_transfer;
     bit pf_transfer;
     bit md_new;
+    bit all_outstanding;
     cycle++;
+    all_outstanding = reads_outstanding() == 16;
     dq_sample[2] = dq_sample[1];
     dq_sample[1] = dq_sample[0];
     dq_sample[0] = mc_dq_level;
@@ -385,6 +393,20 @@ module tpf_tb_controller
     pf_transfer_before = pf_transfer;
     pf_addr_before = mc_pf_addr;
 
+    // Burst returns wait until every tag was outstanding at the edge before,
+    // then those sixteen return on consecutive edges, and reads made meanwhile
+    // wait for the next burst.
+    if (burst_returns && burst_left == 0 && all_outstanding) begin
+      for (int tag = 0; tag < 16; tag++) begin
+        burst_tags[tag] = 1;
+      end
+      burst_left = 16;
+      bursts++;
+    end
+    if (!burst_returns) begin
+      burst_left = 0;
+    end
+
     // read return for the next edge
     begin
       int chosen;
@@ -392,7 +414,7 @@ module tpf_tb_controller
       chosen = -1;
       candidates = 0;
       for (int tag = 0; tag < 16; tag++) begin
-        if (read_busy[tag] && read_due[tag] <= cycle) begin
+        if (read_busy[tag] && (burst_returns ? (burst_left > 0 && burst_tags[tag]) : read_due[tag] <= cycle)) begin
           candidates++;
           if (chosen < 0 || (out_of_order ? ($urandom_range(candidates - 1) == 0) : (read_due[tag] < read_due[chosen]))) begin
             chosen = tag;
@@ -406,6 +428,10 @@ module tpf_tb_controller
         mc_rd_data <= read_data[chosen];
         read_busy[chosen] = 0;
         read_returned[chosen] = cycle + 1;
+        if (burst_left > 0) begin
+          burst_tags[chosen] = 0;
+          burst_left--;
+        end
         returns++;
         if (read_stale[chosen]) begin
           returns_stale++;

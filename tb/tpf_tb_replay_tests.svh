@@ -1,12 +1,183 @@
-  task automatic test_catch_up();
-    fail("test catch_up is not written");
+  // prefetches accepted against misses taken over a measured window
+  task automatic measure_rate(string what, int warm_cycles, int measured_cycles, int percent);
+    longint taken_start;
+    longint prefetch_start;
+    longint taken;
+    longint prefetches;
+    wait_mc(warm_cycles);
+    taken_start = u_model.taken_total();
+    prefetch_start = u_controller.pf_transfers;
+    wait_mc(measured_cycles);
+    taken = u_model.taken_total() - taken_start;
+    prefetches = u_controller.pf_transfers - prefetch_start;
+    $display("bench: %s, %0d misses and %0d prefetches in %0d cycles", what, taken, prefetches, measured_cycles);
+    if (taken * 10 < 9 * longint'(measured_cycles)) begin
+      fail($sformatf("%s: %0d misses in %0d cycles, not one a cycle", what, taken, measured_cycles));
+    end
+    if (prefetches * 100 < taken * percent) begin
+      fail($sformatf("%s: %0d prefetches for %0d misses, below %0d%%", what, prefetches, taken, percent));
+    end
   endtask
 
+  // a learnt sequence at one miss per clk_mc cycle
+  localparam int CATCH_UP_SEQUENCES = 3;
+
+  task automatic test_catch_up();
+    setup_t value;
+    watchdog_us = 250.0;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd5 << 4);
+    u_controller.latency_min = 40;
+    u_controller.latency_max = 40;
+    u_controller.dq_level = 6'd0;
+    power_on(value);
+
+    // sample_shift 5, each sequence learnt from its own first passes
+    for (int round = 0; round < CATCH_UP_SEQUENCES; round++) begin
+      feed_sequence = make_group(90 + round, 1200, 0);
+      u_model.repeat_window = feed_sequence.size() / 2;
+      u_mesh.idle_percent = 0;
+      u_mesh.enable = 1;
+      start_feeding();
+      measure_rate($sformatf("sample_shift 5, sequence %0d", round), 6000, 12000, 90);
+      stop_feeding();
+      u_model.forget_prefetches();
+      wait_mc(300);
+    end
+
+    // sample_shift 0, learnt slowly, then back to back
+    set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd0 << 4));
+    for (int round = 0; round < CATCH_UP_SEQUENCES; round++) begin
+      feed_sequence = make_group(100 + round, 600, 0);
+      u_model.repeat_window = 0;
+      u_mesh.idle_percent = 0;
+      u_mesh.enable = 1;
+      foreach (feed_sequence[index]) begin
+        send(feed_sequence[index]);
+        repeat ($urandom_range(6, 20)) @(posedge clk_mesh);
+      end
+      drain();
+      u_model.forget_prefetches();
+      u_model.repeat_window = feed_sequence.size() / 2;
+      u_mesh.enable = 1;
+      start_feeding();
+      measure_rate($sformatf("sample_shift 0, sequence %0d", round), 1200, 4800, 90);
+      stop_feeding();
+      u_model.forget_prefetches();
+      wait_mc(300);
+    end
+    final_history_check();
+    check_counters();
+  endtask
+
+  // prefetches of one address with no miss of it in between
+  localparam int STREAM_IDLE_CYCLES = 64;
+  localparam int FIFO_CYCLES = 8;
+
+  bit repeat_watch = 0;
+  int repeat_seen = 0;
+  longint repeat_last_prefetch [logic [39:0]];
+  longint repeat_last_miss [logic [39:0]];
+
+  always @(posedge clk_mesh) begin
+    if (repeat_watch && mesh_miss_valid && mesh_miss_ready) begin
+      repeat_last_miss[mesh_miss_addr] = mc_edges;
+    end
+  end
+
+  // A stream is freed after 64 idle cycles at the earliest, and then a new one
+  // may issue its positions again, so only closer repeats are a fault. A miss
+  // taken up to FIFO_CYCLES before a prefetch can leave the FIFO after it and
+  // confirm it, so it counts as a miss in between.
+  always @(posedge clk_mc) begin
+    if (repeat_watch && mc_pf_valid && mc_pf_ready) begin
+      if (repeat_last_prefetch.exists(mc_pf_addr)
+          && mc_edges - repeat_last_prefetch[mc_pf_addr] < STREAM_IDLE_CYCLES
+          && !(repeat_last_miss.exists(mc_pf_addr)
+               && repeat_last_miss[mc_pf_addr] + FIFO_CYCLES >= repeat_last_prefetch[mc_pf_addr])) begin
+        repeat_seen++;
+        fail($sformatf("prefetch %h again %0d cycles after the last, with no miss of it in between", mc_pf_addr, mc_edges - repeat_last_prefetch[mc_pf_addr]));
+      end
+      repeat_last_prefetch[mc_pf_addr] = mc_edges;
+    end
+  end
+
+  // one random interleaving of whole sequences, one miss every 0 to 4 clk_mesh cycles
+  task automatic random_interleaving(address_list_t groups [$]);
+    int next [$];
+    int open [$];
+    foreach (groups[group]) begin
+      next.push_back(0);
+      open.push_back(group);
+    end
+    while (open.size() > 0) begin
+      int pick;
+      int group;
+      pick = $urandom_range(open.size() - 1);
+      group = open[pick];
+      send(groups[group][next[group]]);
+      next[group]++;
+      if (next[group] == groups[group].size()) begin
+        open.delete(pick);
+      end
+      while (u_mesh.pending.size() > 0) begin
+        @(posedge clk_mesh);
+      end
+      repeat ($urandom_range(0, 4)) @(posedge clk_mesh);
+    end
+  endtask
+
+  // interleaved sequences recorded once and replayed in other orders
+  localparam int ISSUE_ROUNDS = 3;
+  localparam int ISSUE_SEQUENCES = 5;
+  localparam int ISSUE_PASSES = 3;
+
   task automatic test_one_issue();
-    fail("test one_issue is not written");
+    setup_t value;
+    address_list_t groups [$];
+    watchdog_us = 120.0;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | CTRL_REPLAY | (32'd1 << 4);
+    u_controller.latency_min = 4;
+    u_controller.latency_max = 60;
+    power_on(value);
+    u_mesh.idle_percent = 0;
+    for (int round = 0; round < ISSUE_ROUNDS; round++) begin
+      groups.delete();
+      for (int group = 0; group < ISSUE_SEQUENCES; group++) begin
+        groups.push_back(make_group(110 + ISSUE_SEQUENCES * round + group, 100));
+      end
+
+      // record once
+      if (round > 0) begin
+        set_ctrl(CTRL_RECORD | CTRL_REPLAY | (32'd1 << 4));
+        u_model.recording = 1;
+      end
+      u_mesh.enable = 1;
+      random_interleaving(groups);
+      drain();
+      wait_md_idle();
+
+      // replay three times
+      set_ctrl(CTRL_REPLAY | (32'd1 << 4));
+      u_model.recording = 0;
+      repeat_watch = 1;
+      u_mesh.enable = 1;
+      for (int pass = 0; pass < ISSUE_PASSES; pass++) begin
+        random_interleaving(groups);
+      end
+      drain();
+      wait_mc(200);
+      repeat_watch = 0;
+      repeat_last_prefetch.delete();
+      repeat_last_miss.delete();
+      u_model.forget_prefetches();
+    end
+    $display("bench: %0d prefetches repeated with no miss in between", repeat_seen);
+    final_history_check();
+    check_counters();
   endtask
 
   task automatic test_lookup_count();
     fail("test lookup_count is not written");
   endtask
-
