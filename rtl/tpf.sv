@@ -105,8 +105,11 @@ module tpf
   logic                  scheduler_idle;
   logic                  backing_idle;
   logic                  md_idle;
+  logic                  region_restart;
+  logic                  pack_valid;
 
-  assign md_idle = ~dirty_any & scheduler_idle & backing_idle;
+  // a full line offered by the packer is metadata work as well
+  assign md_idle = ~dirty_any & ~pack_valid & scheduler_idle & backing_idle;
 
   tpf_config u_config (
     .clk_fab        (clk_fab_core),
@@ -128,6 +131,7 @@ module tpf
     .ahb_hrdata     (ahb_hrdata),
     .ahb_hresp      (ahb_hresp),
     .cfg            (cfg),
+    .region_restart (region_restart),
     .events         (events),
     .init_busy      (sampler_init_busy | cache_init_busy),
     .quiet          (quiet),
@@ -160,7 +164,6 @@ module tpf
   logic [21:0]          open_line;
   logic [4:0]           open_generation;
   logic                 wrapped;
-  logic                 pack_valid;
   logic [21:0]          pack_line;
   logic [511:0]         pack_data;
   logic                 pack_ready;
@@ -173,7 +176,7 @@ module tpf
 
   always_comb begin
     cfg_record = cfg;
-    cfg_record.record_enable = cfg.record_enable & ~sampler_init_busy & ~cache_init_busy;
+    cfg_record.record_enable = cfg.record_enable & ~sampler_init_busy & ~cache_init_busy & ~region_restart;
   end
 
   tpf_history_packer u_packer (
@@ -181,6 +184,7 @@ module tpf
     .rst_n               (rst_mc_sync_n),
     .scan_en             (scan_en),
     .cfg                 (cfg_record),
+    .restart             (region_restart),
     .miss_valid          (miss_valid),
     .miss_addr           (miss_addr),
     .hist_position_valid (hist_position_valid),
@@ -227,6 +231,7 @@ module tpf
     .rst_n                 (rst_mc_sync_n),
     .scan_en               (scan_en),
     .cfg                   (cfg),
+    .restart               (region_restart),
     .miss_valid            (miss_valid),
     .miss_addr             (miss_addr),
     .confirm_hit           (confirm_hit),
@@ -289,6 +294,7 @@ module tpf
     .clk                 (clk_mc_core),
     .rst_n               (rst_mc_sync_n),
     .scan_en             (scan_en),
+    .restart             (region_restart),
     .lookup_valid        (lookup_valid),
     .lookup_hit          (lookup_hit),
     .lookup_pointer      (lookup_pointer),

@@ -22,6 +22,7 @@ module tpf_config
   output logic                ahb_hresp,
 
   output config_t             cfg,
+  output logic                region_restart,
   input  logic [COUNTERS-1:0] events,
   input  logic                init_busy,
   input  logic                quiet,
@@ -62,6 +63,9 @@ module tpf_config
   logic [5:0]  dq_threshold_copy;
   logic [3:0]  row_shift_copy;
   logic [3:0]  batch_limit_copy;
+  logic        region_open;
+  logic        region_load;
+  logic        region_clk;
 
   logic                      status_send;
   logic                      status_busy;
@@ -165,22 +169,51 @@ module tpf_config
   always_ff @(posedge settings_clk) begin
     if (!rst_mc_sync_n) begin
       sample_shift_copy <= 3'd5;
-      hist_base_copy <= '0;
-      hist_size_copy <= 22'd4096;
-      index_base_copy <= '0;
       chain_depth_copy <= 4'd4;
       dq_threshold_copy <= 6'd48;
       row_shift_copy <= 4'd7;
       batch_limit_copy <= 4'd8;
     end else begin
       sample_shift_copy <= sample_shift;
-      hist_base_copy <= hist_base;
-      hist_size_copy <= hist_size_limited;
-      index_base_copy <= index_base;
       chain_depth_copy <= chain_depth;
       dq_threshold_copy <= dq_threshold;
       row_shift_copy <= row_shift;
       batch_limit_copy <= batch_limit;
+    end
+  end
+
+  // regions
+  // The bases and the size are taken only while the enables are clear and no
+  // metadata work waits, because queued lines and buckets form their addresses
+  // late. Otherwise clk_mc keeps the region in force until a later transfer.
+  assign region_open = md_idle & ~record_copy & ~replay_copy & ~index_copy;
+  assign region_load = transfer_capture & region_open;
+
+  tpf_clock_gate u_region_gate (
+    .clk         (clk_mc),
+    .enable      (region_load | ~rst_mc_sync_n),
+    .test_enable (scan_en),
+    .gclk        (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    if (!rst_mc_sync_n) begin
+      hist_base_copy <= '0;
+      hist_size_copy <= 22'd4096;
+      index_base_copy <= '0;
+    end else begin
+      hist_base_copy <= hist_base;
+      hist_size_copy <= hist_size_limited;
+      index_base_copy <= index_base;
+    end
+  end
+
+  // a new history region starts the history and both sweeps again
+  always_ff @(posedge clk_mc) begin
+    if (!rst_mc_sync_n) begin
+      region_restart <= 1'b0;
+    end else begin
+      region_restart <= region_load & ((hist_base != hist_base_copy) | (hist_size_limited != hist_size_copy));
     end
   end
 

@@ -5,6 +5,7 @@ module tpf_history_packer
   input  logic         rst_n,
   input  logic         scan_en,
   input  config_t      cfg,
+  input  logic         restart,
 
   input  logic         miss_valid,
   input  logic [39:0]  miss_addr,
@@ -105,7 +106,7 @@ module tpf_history_packer
   // line allocation
   // a discarded line keeps its number, and the line that reuses it carries the break
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       open_offset <= 4'd0;
       open_line <= 22'd0;
       open_generation <= 5'd0;

@@ -183,6 +183,7 @@ module tpf_md_scheduler
   logic                   request_conflict;
   logic                   read_full;
   logic                   read_push;
+  logic                   md_miss_outside;
 
   assign request_valid = md_miss_valid | chain_miss_valid;
   assign request_chain = ~md_miss_valid;
@@ -207,8 +208,12 @@ module tpf_md_scheduler
                           | (port_history_write & (command_line == request_line))
                           | (write_push & (write_push_line == request_line));
 
+  // An index entry swapped in from DRAM can still name a line of an older
+  // region, so a read beyond the history size is refused.
+  assign md_miss_outside = md_miss_valid & (md_miss_line >= cfg.hist_size);
+
   assign read_full = read_valid[read_tail];
-  assign read_push = request_valid & ~read_full & ~request_conflict;
+  assign read_push = request_valid & ~read_full & ~request_conflict & ~md_miss_outside;
   assign chain_miss_accept = chain_miss_valid & ~md_miss_valid & read_push;
   assign event_md_miss_dropped = md_miss_valid & ~read_push;
 

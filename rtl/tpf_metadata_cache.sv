@@ -4,6 +4,7 @@ module tpf_metadata_cache
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         restart,
 
   input  logic         lookup_valid,
   input  logic         lookup_hit,
@@ -56,7 +57,7 @@ module tpf_metadata_cache
   logic [7:0] sweep_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       sweep_active <= 1'b1;
       sweep_slot <= '0;
     end else if (sweep_active) begin

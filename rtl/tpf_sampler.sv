@@ -5,6 +5,7 @@ module tpf_sampler
   input  logic         rst_n,
   input  logic         scan_en,
   input  config_t      cfg,
+  input  logic         restart,
 
   input  logic         miss_valid,
   input  logic [39:0]  miss_addr,
@@ -64,7 +65,7 @@ module tpf_sampler
   logic [SET_BITS-1:0] sweep_set;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       init_busy <= 1'b1;
       sweep_set <= '0;
     end else if (init_busy) begin
@@ -95,7 +96,7 @@ module tpf_sampler
   assign sample_dropped = sample_due & queue_full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       recorded_count <= '0;
     end else if (hist_position_valid) begin
       recorded_count <= recorded_count + 1'b1;
@@ -127,10 +128,14 @@ module tpf_sampler
   logic                    stage_sample;
   logic [1:0]              stage_slot;
   index_entry_t            stage_entry;
+  logic                    queue_rst_n;
+
+  // updates of the old region go with it
+  assign queue_rst_n = rst_n & ~restart;
 
   tpf_sampler_update_queue u_update_queue (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (queue_rst_n),
     .scan_en                (scan_en),
     .lookup_set             (miss_set),
     .lookup_tag             (miss_tag),
@@ -382,7 +387,7 @@ module tpf_sampler
   assign update_set = stage_set;
 
   // events
-  assign event_lookup = stage_lookup | stage_sample;
+  assign event_lookup = stage_lookup;
   assign event_index_hit = lookup_hit;
   assign event_displaced = stage_displaced;
   assign event_sample_dropped = stage_dropped;

@@ -422,10 +422,21 @@ module tpf_tb
     u_ahb.set(REG_CHAIN_DEPTH, 32'(value.chain_depth));
     u_ahb.set(REG_SCHED, sched_value(value));
     u_ahb.set(REG_CTRL, value.ctrl);
+
+    // a new history region sweeps the index and metadata caches again
+    wait_ready();
   endtask
 
   // model belief follows the registers once clk_mc has them
   task automatic apply_setup(setup_t value);
+    bit recording;
+
+    // a new history region starts the history at line 0
+    if (value.hist_base != u_model.hist_base || (value.hist_size < 2 ? 2 : value.hist_size) != u_model.hist_size) begin
+      recording = u_model.recording;
+      u_model.mc_reset();
+      u_model.recording = recording;
+    end
     setup = value;
     u_model.hist_base = value.hist_base;
     u_model.hist_size = value.hist_size < 2 ? 2 : value.hist_size;

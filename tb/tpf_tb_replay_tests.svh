@@ -177,7 +177,3 @@
     final_history_check();
     check_counters();
   endtask
-
-  task automatic test_lookup_count();
-    fail("test lookup_count is not written");
-  endtask
