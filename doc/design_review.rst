@@ -306,15 +306,13 @@ last rows give the mutants that the bench leaves alive and why.
        range, and the next trigger there issued its entries again. This
        breaks :doc:`interface`, section Recording and replay (no address is
        prefetched twice by streams that follow the same history).
-     - Fixed in the design (eco/0001). A refused allocation renews the
+     - Fixed in the design. A refused allocation renews the
        lowest-numbered stream whose range holds it, as an allocation does, in
        the next cycle from four new registers (the stream's number and a
        valid bit). A confirmation of the renewed stream in that cycle adds no
        second touch. :doc:`interface`, table Requests that meet, and
-       :doc:`plan`, section Replay engine, now state it. The first version
-       renewed the stream in the same cycle and missed setup by 357 ps after
-       layout (run F1). The ECO of this version is not closed (runs F2, F3).
-     - ``+test=streams +seed=63`` (directed run of signoff/tpf_eco1.toml)
+       :doc:`plan`, section Replay engine, now state it.
+     - ``+test=streams +seed=63`` (extra bench run of signoff/tpf.toml)
    * - Release 1.1 regression, cause 2: ``+test=slots`` seeds 33, 35, 40 and
        55 and ``+test=streams`` seeds 6, 41, 49, 68 and 71 (a stream started
        inside the range of a live stream, or no stream started where one
@@ -322,7 +320,7 @@ last rows give the mutants that the bench leaves alive and why.
        burst found the update queue full and its sample was dropped, and its
        trigger later started no stream. :doc:`plan`, section Index cache,
        allows the drop, so no rule is broken.
-     - Fixed in the bench (eco/0002). The sequence is learnt at one miss every
+     - Fixed in the bench. The sequence is learnt at one miss every
        two to four cycles, and samples_dropped must not move while it is
        learnt.
      - ``+test=slots +seed=35`` (directed run)
@@ -332,7 +330,7 @@ last rows give the mutants that the bench leaves alive and why.
        it while a yield holds the read back, as :doc:`interface`, Metadata
        port rules, row read tag, states. The controller model judged the tag
        at presentation.
-     - Fixed in the bench (eco/0003). The controller judges the tag at the
+     - Fixed in the bench. The controller judges the tag at the
        first edge at which the read could have been presented. The row read
        tag now states that a read held by a yield keeps its tag.
      - ``+test=yield +seed=2`` (directed run)
@@ -341,7 +339,7 @@ last rows give the mutants that the bench leaves alive and why.
        sample found the update queue full in random gaps and was dropped, as
        :doc:`plan`, section Index cache, allows, so the trigger later missed
        the index. No rule is broken.
-     - Fixed in the bench (eco/0003). The history around the triggers is
+     - Fixed in the bench. The history around the triggers is
        recorded at one miss every three cycles.
      - ``+test=yield +seed=24`` (directed run)
    * - Release 1.1 regression, cause 5: ``+test=streams`` fails at 35 of
@@ -360,3 +358,74 @@ last rows give the mutants that the bench leaves alive and why.
        register, and two limits on chained lines while starved) each moved
        the failures to other sequences and seeds and raised their number.
      - ``make regress`` (listed miss)
+   * - At one miss per clk_mc cycle a stream with nothing outstanding skipped
+       the entry equal to each miss and issued nothing in that cycle, so it
+       never got ahead of the misses, and the confirmation removed the lookup
+       that could have started another stream (``+test=catch_up``: 0
+       prefetches for 12,000 misses at sample_shift 5 and 0). This broke the
+       requirement of one prefetch out per cycle.
+     - Fixed in the design. A skipping line register issues the entry after
+       the skipped one in the same cycle. On the last two entries of a line
+       and in a cycle in which an allocation is committed the skip still
+       issues nothing, which costs up to two prefetches per line end at full
+       rate.
+     - ``+test=catch_up`` (at least 90% of misses prefetched in each measured
+       window)
+   * - A stream allocated behind a live stream on the same line ran on into
+       that stream's positions, and an allocated line register ran on into a
+       stream allocated ahead of it, so addresses were prefetched twice 1 to
+       15 cycles apart with no miss between (``+test=one_issue``: 10 to 31
+       repeats a run).
+     - Fixed in the design. Every stream keeps its first issued position, and
+       the range that no other stream may start in runs from there to its
+       issue position. A new stream behind a live stream on its line ends
+       before that stream's first issued position, a register behind a new
+       stream's start is cut off there, and a chain ends before a line that
+       holds a live stream's first issued, expected or issue position. With
+       the range from the expected position alone, ``+test=streams +seed=65``
+       still issued an address twice within 98 misses. The test's repeat
+       monitor ignores repeats 64 or more cycles apart and counts a miss taken
+       up to 8 cycles before the first prefetch as between the two, so a
+       repeat inside either allowance is not seen by it; the model's repeat
+       window in ``+test=streams`` and ``+test=interleaved`` covers longer
+       gaps.
+     - ``+test=one_issue``, ``+test=streams +seed=65``
+   * - After ``rst_fab_n`` alone, queued history lines and bucket operations
+       took their addresses from the reset values of HIST_BASE and INDEX_BASE,
+       or from a base written in two halves, and wrote outside the configured
+       regions (``+test=fab_reset_queue``).
+     - Fixed in the design. clk_mc takes the bases and the size only while its
+       enables are clear and STATUS.md_idle is set. A base written while work
+       waits takes effect only at a later transfer, and until then the
+       register reads back a value that is not in force. The branch of the
+       test in which the work has drained before the base is written was not
+       taken at any of seeds 1 to 72.
+     - ``+test=fab_reset_queue``
+   * - A legal change of HIST_SIZE or HIST_BASE kept the packer's open line,
+       generation and wrapped state, the index cache entries and the metadata
+       cache tags, so lines were written beyond the new region and lines that
+       the block never wrote were read and prefetched (``+test=region_change``).
+     - Fixed in the design. A new history region restarts the packer, the index
+       sweep, the sample count and the tag clear, and an allocation read of a
+       line at or beyond HIST_SIZE is refused, since an index entry swapped in
+       from an older DRAM table can name one. A chain follows only headers of
+       lines written since the restart, whose next line lies inside the
+       region, so no compare of the next line with HIST_SIZE is made. A new
+       INDEX_BASE alone restarts nothing. A configuration that sets the
+       enables together with a new region applies both at one edge, and a
+       lookup in that cycle is dropped; no test covers that case.
+     - ``+test=region_change``
+   * - Twelve or more read returns in consecutive cycles kept a full line off
+       the metadata cache port, because a fill always took the port, and the
+       open line then filled and was lost while the write queue had room
+       (``+test=return_burst``: 30 to 66 lines lost a run).
+     - Fixed in the design. A packer write that a fill kept off the port goes
+       first in the next cycle, and that cycle's fill is not written into the
+       cache. In the test at most 14 lines wait for the write queue against
+       its 16, so a heavier read load can still lose a line by the stated
+       cause of a full queue.
+     - ``+test=return_burst``
+   * - lookups counted the index read of every sampled miss, confirmed ones
+       included (48 where 25 were expected in ``+test=lookup_count``).
+     - Fixed in the design. Only unconfirmed reads while lookups are on count.
+     - ``+test=lookup_count``

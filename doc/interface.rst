@@ -470,13 +470,22 @@ only.
      - the quiet period runs (see Read return)
    * - 3
      - md_idle
-     - no dirty line in the metadata cache, no read queued or outstanding, and
-       no command waiting or presented
+     - no dirty line in the metadata cache, no full line waiting in the
+       packer, no read queued or outstanding, and no command waiting or
+       presented
 
 HIST_SIZE values below 2 act as 2 and read back as written. CHAIN_DEPTH 0 acts
 as 1. Software changes HIST_BASE, HIST_SIZE and INDEX_BASE only while the three
 enables are clear and STATUS.md_idle is set, and before the first use of
 index_enable it clears the 2,048 lines of the index table to zero.
+
+clk_mc takes HIST_BASE, HIST_SIZE and INDEX_BASE only from a configuration that
+arrives while the three enables are clear there and STATUS.md_idle is set, and
+keeps the values in force until then. When clk_mc takes a new HIST_BASE or
+HIST_SIZE, the open line is discarded, the history starts again at line 0 with
+generation 0, and the index cache and the tags of the metadata cache are
+cleared as after a reset of clk_mc, with STATUS.init_busy set meanwhile. A new
+INDEX_BASE alone keeps the history and both caches.
 
 Counters and STATUS live in clk_mc and reach the registers as one snapshot,
 taken in one clk_mc cycle and at most 22 clk_mc cycles old when read. Each event
@@ -497,7 +506,8 @@ snapshot after its release.
      - misses leaving the FIFO
    * - 0x044
      - lookups
-     - index reads for misses, the reads of sampled misses included
+     - index reads of unconfirmed misses while lookups are on (replay_enable
+       set), sampled ones included
    * - 0x048
      - index_hits
      - lookups that hit, forward included
@@ -543,8 +553,9 @@ snapshot after its release.
      - cycles with a command ready and held back by ``mc_dq_level`` alone
    * - 0x080
      - md_misses_dropped
-     - metadata misses of lookups whose read the scheduler could not queue or
-       whose line was already queued or in flight
+     - metadata misses of lookups whose read the scheduler could not queue,
+       whose line was already queued or in flight, or whose line lies at or
+       beyond HIST_SIZE
 
 Configuration transfer
 ----------------------
@@ -573,8 +584,10 @@ misses in the order taken and the header described there, unless it is lost. A
 line is lost only when the open line fills while the previous full line still
 waits, which happens only when the write queue holds sixteen lines, that line's
 cache slot holds a dirty line, or a read of the same line number, presented
-before the line was full, still waits for ``mc_md_ready``. The open line is
-never written, and clearing record_enable leaves it open.
+before the line was full, still waits for ``mc_md_ready``. Read returns in
+consecutive cycles, in any number, hold a full line back by one cycle at most
+and never cause a loss. The open line is never written, and clearing
+record_enable leaves it open.
 
 The recorded miss whose count among recorded misses is a multiple of 2^k is
 sampled and recorded in the index with its own history position. The count
@@ -586,11 +599,18 @@ after a trigger. The trigger is a miss whose index entry points to a history
 entry equal to that miss, in a line of the pass being recorded, and the stream
 continues in order through the entries of that line and the lines that the
 chain headers name. A stream never issues beyond the rules of :doc:`plan`,
-section Replay engine, so it never issues an entry of the open line, of a line
-with another generation, or after a break. A stream issues each position at most
-once, and no stream starts at a position between a live stream's expected
-position and its issue position, inclusive. Within one pass of a repeating sequence no address is prefetched twice
-by streams that follow the same history. Coverage is not complete, because
+section Replay engine, so it never loads the open line, a line with another
+generation or a line after a break. A line already in a line register is not
+checked again when the packer reopens it.
+
+A stream issues each position at most once, and no stream issues a position
+that another live stream has issued. No stream starts at a position between a
+live stream's first issued position and its issue position, inclusive. A
+stream that starts behind a live stream on the same line ends before that
+stream's first issued position, and a line register that lies behind the
+start of a new stream on its line ends before that start. A stream that is confirmed by a miss in every cycle issues
+one address in every cycle, so at one miss per clk_mc cycle a learnt sequence
+is prefetched at the miss rate. Coverage is not complete, because
 entries can be skipped at a line end (about 91% are prefetched with two
 interleaved streams), and a test must not expect every successor.
 
@@ -645,6 +665,10 @@ Requests that meet
    * - fill and a dirty slot, or a line pushed for writing after its read
      - The fill is not written into the cache. Its data still serves the
        request, which rejects it by generation where the line has changed.
+   * - fill and a packer write that a fill kept off the port in the cycle
+       before
+     - The packer write takes the port. The fill is not written into the
+       cache, and its data still serves the request.
    * - chain read and fill or packer write on one slot
      - The fill or packer write goes first, and the chain read sees its result.
    * - allocation read and chain read, same cycle
@@ -661,7 +685,7 @@ Requests that meet
    * - one miss equal to the expected address of several streams
      - Only the lowest-numbered stream is confirmed.
    * - allocation at a position inside a live stream's range
-     - No stream starts. The range runs from the expected to the issue
+     - No stream starts. The range runs from the first issued to the issue
        position, inclusive and with wrap.
    * - allocation with every stream live
      - The stream least recently confirmed, allocated or holding a refused
@@ -669,11 +693,19 @@ Requests that meet
        hold a refused allocation, the lowest-numbered one counts. That
        renewal takes effect in the cycle after the refusal. An allocation
        accepted in that cycle takes its place and the renewal is dropped, and
-       a confirmation of the same stream renews it anyway. Release 1.0 renews
-       no stream on a refused allocation, so a stream that fell behind can be
-       replaced while misses pass through its range. A stream
+       a confirmation of the same stream renews it anyway. A stream
        whose chain has ended and whose issued addresses are all confirmed is no
        longer live, so an allocation then takes its slot and replaces no stream.
+   * - allocation behind a live stream on the same line
+     - The new stream ends before the live stream's first issued position. Its
+       line register stays free when nothing lies between the start and that
+       position.
+   * - allocation ahead of a line register of another stream on the same line
+     - That register ends before the new stream's start, and is freed at once
+       when the start is its next entry.
+   * - skip in the cycle in which an allocation is committed, or on the last
+       two entries of a line
+     - The skipped entry issues nothing in that cycle.
    * - allocations and a freed line register
      - The first allocation decided after a line register frees takes it, and
        the others are dropped and counted in allocations_dropped. When more
@@ -744,8 +776,10 @@ Resets.
        STATUS.cfg_loaded is set. DRAM contents are kept.
    * - ``rst_fab_n``
      - Registers return to their reset values, which clk_mc takes when they
-       arrive. Until then cfg_loaded and the enables are clear in clk_mc.
-       Counters keep counting.
+       arrive, except HIST_BASE, HIST_SIZE and INDEX_BASE, which it takes as
+       section Registers states. Until then cfg_loaded and the enables are
+       clear in clk_mc. Metadata work queued before the reset is carried out at
+       the bases in force when it was queued. Counters keep counting.
 
 Workload figures
 ----------------

@@ -140,7 +140,9 @@ The index cache holds one entry per set in the 2048x39 macro: valid (bit 38),
 tag (bits 37:26) and history pointer (bits 25:0). The pointer is a 22-bit line
 in bits 25:4 and a 4-bit entry offset in bits 3:0. After a clk_mc reset the
 sweep writes a zero entry to every set, one per cycle for 2,048 cycles, and the
-index port does nothing else meanwhile.
+index port does nothing else meanwhile. The sweep also runs when clk_mc takes a
+new ``hist_base`` or ``hist_size``, and the update queue and the sample count
+are cleared with it.
 
 A miss is looked up while replay_enable and STATUS.cfg_loaded are set and the
 sweep is done. A miss is sampled when it is recorded (see History line) and its
@@ -270,12 +272,14 @@ startup sweep is done. The packer gives the recorded miss its history position
 in cycle 0. It allocates lines in order from 0. The line after n is n + 1, or 0
 when n + 1 is at least ``hist_size`` (values below 2 act as 2), and the
 generation (modulo 32) increases by one at each return to line 0. After a reset
-of clk_mc the packer starts at line 0 with generation 0.
+of clk_mc, or when clk_mc takes a new ``hist_base`` or ``hist_size``, the packer
+starts at line 0 with generation 0 and discards the open line.
 
 The packer holds the open line and one full line. The full line is offered to
 the metadata cache only while the scheduler's write queue has room, and it waits
 while its cache slot holds a dirty line or while a read of its line is chosen
-or presented at the controller port. If the open line fills while the full
+or presented at the controller port. Fills hold it back by one cycle at most.
+If the open line fills while the full
 line still waits, the open line is discarded and counted in lines_lost, its
 number is used again for the next line, and that line's header has break set.
 
@@ -284,7 +288,9 @@ Metadata cache
 
 The metadata cache holds 256 history lines, direct mapped by line bits 7:0. Each
 line is split into four 128-bit quarters, one per data bank, and the 256x34 tag
-array holds its tag. The dirty bits are a 256-bit register beside the array.
+array holds its tag. The dirty bits are a 256-bit register beside the array. The
+tag array is cleared after a clk_mc reset and when clk_mc takes a new
+``hist_base`` or ``hist_size``.
 
 .. list-table:: Tag entry
    :header-rows: 1
@@ -308,7 +314,10 @@ line per cycle. One arbiter grants the port in this order: a fill, a packer
 write, a write-back read for the scheduler, a chain read, a lookup from cycle 2.
 A lookup that loses the port is dropped and counted in md_lookups_dropped, since
 the pipeline never stalls. A fill is never held, because it is registered at the
-pin and takes the port in the next cycle.
+pin and takes the port in the next cycle. A packer write that a fill kept off
+the port is granted in the next cycle ahead of any fill, and that cycle's fill
+is not written into the cache, so returns in consecutive cycles hold a full
+line back by one cycle at most.
 
 .. list-table:: Port accesses
    :header-rows: 1
@@ -317,8 +326,9 @@ pin and takes the port in the next cycle.
    * - Access
      - Effect
    * - fill
-     - Writes the slot only if the slot is clean and the read was not marked
-       "no fill" by the scheduler. The data still goes to the requester.
+     - Writes the slot only if the slot is clean, the read was not marked
+       "no fill" by the scheduler and no waiting packer write takes the cycle.
+       The data still goes to the requester.
    * - packer write
      - Writes the line valid and dirty. It waits while its slot holds a dirty
        line, so a dirty line is never overwritten.
@@ -343,9 +353,9 @@ not written.
 Replay engine
 -------------
 
-Every stream keeps its expected address and the address after it in flops, and
-the rest of its queue in eight rows of the 128x64 replay buffer (rows 8s to
-8s + 7 for stream s). At most nine addresses are outstanding: the expected one,
+Every stream keeps its first issued position, its expected address and the
+address after it in flops, and the rest of its queue in eight rows of the
+128x64 replay buffer (rows 8s to 8s + 7 for stream s). At most nine addresses are outstanding: the expected one,
 the one after it and up to seven queued rows. A miss equal to the expected
 address confirms the stream, and only the lowest-numbered matching stream is
 confirmed. The confirmation moves the next address into expected at the end of
@@ -364,10 +374,14 @@ allocation read, and goes through these steps.
    after the furthest successor seen. A miss in the commit cycle that equals
    the first successor to issue moves the start on by one. An allocation from
    a return skips this step.
-#. If the first position to issue lies between a live stream's expected
+#. If the first position to issue lies between a live stream's first issued
    position and its issue position, inclusive and with wrap, no stream starts.
    An allocation on a line that a line register holds as a chained line of a
-   live stream starts no stream either.
+   live stream starts no stream either. A stream that starts behind a live
+   stream's first issued position on the same line is given that position as its
+   line end, and its line register stays free when nothing remains to issue.
+   A line register of another stream on the same line behind the start has its
+   end moved to the start, and is freed when the start is its next entry.
 #. A line register must be free when the allocation is decided, or the
    allocation is dropped and counted in allocations_dropped. The register is
    reserved until the commit, and chained lines arriving in between use the
@@ -379,8 +393,7 @@ allocation read, and goes through these steps.
    lowest-numbered one counts. The renewed stream is registered at the commit
    and renewed in the next cycle, so that the range compare does not reach the
    ages in one cycle. An allocation accepted in that cycle takes its place and
-   the renewal is dropped. Release 1.0 renews no stream on a refused
-   allocation; release 1.1 adds the rule.
+   the renewal is dropped.
 #. The first successor goes straight to the prefetch output register and becomes
    the expected address. The writer moves the rest into the prefetch port and
    the stream's queue at one a cycle.
@@ -402,7 +415,11 @@ four-miss compare against the stream's recent misses. A chained line that
 arrives from a return in the same cycle as a cache result is asked for again.
 
 When a stream has nothing outstanding, an entry equal to the current miss is
-skipped and not issued, so a stream that fell behind catches up by one entry.
+skipped and the entry after it is issued in the same cycle, so a stream that
+fell behind catches up and then keeps up with a miss in every cycle. On the
+last two entries of a line and in a cycle in which an allocation is committed,
+the skip issues nothing, so that a skip never ends a line or reaches the start
+of a new stream.
 
 A chain ends, and the stream issues nothing beyond its current line, when one of
 these holds.
@@ -415,9 +432,10 @@ these holds.
 * The next line's header has a count below 12 or break set.
 * The stream has taken ``chain_depth`` links (0 counts as 1) since it was
   allocated or last confirmed.
-* Another live stream's expected or issue position is on the next line, the
-  other line register holds that line for another stream, or an allocation
-  committed in the cycle it arrives starts on it. The line is then not loaded.
+* Another live stream's first issued, expected or issue position is on the
+  next line, the other line register holds that line for another stream, or
+  an allocation committed in the cycle it arrives starts on it. The line is
+  then not loaded.
 
 A stream is freed when its chain has ended and its last issued address has been
 confirmed, or when during two successive 64-cycle windows it has been neither
@@ -473,6 +491,11 @@ head in the same DRAM row (address shifted right by ``row_shift``) as the last
 command goes first while fewer than ``batch_limit`` commands have been taken in
 a row for a row match, and 0 turns this off. A read takes the lowest free tag
 when it is chosen.
+
+Queue heads form their addresses from ``hist_base`` and ``index_base``, which
+clk_mc does not change while any metadata work waits. An allocation read of a
+line at or beyond ``hist_size`` is refused and counted in md_misses_dropped,
+because an index entry swapped in from DRAM can name a line of an older region.
 
 The read return is captured at the pins in every cycle. In the next cycle the
 miss table routes it into registers, with a second 512-bit data register loaded

@@ -384,12 +384,14 @@ module tpf_replay_engine
   assign bypass = allocation_accept & !port_full & !writer_push;
   assign allocation_commit = allocation_accept & (!bypass | ({1'b0, start_offset} + 5'd1 < {1'b0, candidate_end}));
 
-  // A line register behind the new stream on its line ends before the start.
-  // One that would reach the start in the next cycle is freed.
+  // A line register behind the new stream on its line ends before the start,
+  // and its stream's chain ends. One that would reach the start in the next
+  // cycle is freed.
   assign line_truncate = line_on_candidate & ~candidate_target & {2{allocation_accept}};
 
-  // A new stream behind a live one on its line ends before that stream's
-  // expected position. Its register is left free if nothing remains to issue.
+  // A new stream behind a live one on its line ends before that stream's first
+  // issued position, and its chain ends there. Its register is left free if
+  // nothing remains to issue.
   logic [12:0] position_taken;
   logic [3:0]  allocation_end;
   logic        allocation_busy;
@@ -613,7 +615,9 @@ module tpf_replay_engine
       stream_chain_take[s] = request_take & stream_request[s];
       stream_chain_load[s] = chain_commit & (arrival_stream == 4'(s));
       stream_chain_end[s] = (chain_stop & (arrival_stream == 4'(s)))
-                          | (request_open & request_stop & stream_request[s]);
+                          | (request_open & request_stop & stream_request[s])
+                          | (line_truncate[0] & (line_owner[0] == 4'(s)))
+                          | (line_truncate[1] & (line_owner[1] == 4'(s)));
       stream_chain_clear[s] = (chain_arrival & (arrival_stream == 4'(s)))
                             | (chain_miss_refused & (chain_result_stream == 4'(s)))
                             | (chain_fill_displaced & (return_stream == 4'(s)));
@@ -984,7 +988,7 @@ module tpf_replay_engine
       .allocate_offset      (start_offset),
       .load_next_line       (candidate_next_line),
       .load_next_generation (candidate_next_generation),
-      .load_last            (candidate_last),
+      .load_last            (candidate_last | (|stream_ahead)),
       .chain_next_line      (load_next_line),
       .chain_next_generation (load_next_generation),
       .chain_last           (load_last),

@@ -259,6 +259,17 @@ module tpf_replay_stream #(
     issue_offset <= issue_offset_d;
   end
 
+  // first position issued, the lower end of the range that no other stream issues
+  logic [21:0] start_line;
+  logic [3:0]  start_offset;
+
+  always_ff @(posedge gclk_position) begin
+    if (allocate) begin
+      start_line <= allocate_line;
+      start_offset <= allocate_offset;
+    end
+  end
+
   // chain position
   logic gclk_fetch;
 
@@ -279,37 +290,37 @@ module tpf_replay_stream #(
     end
   end
 
-  // duplicate range from the expected to the issue position
-  logic line_above_expected;
-  logic line_at_expected;
+  // duplicate range from the first issued to the issue position
+  logic line_above_start;
+  logic line_at_start;
   logic line_below_issue;
   logic line_at_issue;
-  logic above_expected;
+  logic above_start;
   logic below_issue;
-  logic next_above_expected;
+  logic next_above_start;
   logic next_below_issue;
   logic range_wraps;
 
-  assign line_above_expected = (candidate_line > expected_line);
-  assign line_at_expected = (candidate_line == expected_line);
+  assign line_above_start = (candidate_line > start_line);
+  assign line_at_start = (candidate_line == start_line);
   assign line_below_issue = (candidate_line < issue_line);
   assign line_at_issue = (candidate_line == issue_line);
-  assign range_wraps = (expected_line > issue_line);
+  assign range_wraps = (start_line > issue_line);
 
-  assign above_expected = line_above_expected | (line_at_expected & (candidate_offset >= expected_offset));
+  assign above_start = line_above_start | (line_at_start & (candidate_offset >= start_offset));
   assign below_issue = line_below_issue | (line_at_issue & (candidate_offset <= issue_offset));
-  assign duplicate = live & (range_wraps ? (above_expected | below_issue) : (above_expected & below_issue));
+  assign duplicate = live & (range_wraps ? (above_start | below_issue) : (above_start & below_issue));
 
-  assign next_above_expected = line_above_expected | (line_at_expected & (candidate_next_offset >= expected_offset));
+  assign next_above_start = line_above_start | (line_at_start & (candidate_next_offset >= start_offset));
   assign next_below_issue = line_below_issue | (line_at_issue & (candidate_next_offset <= issue_offset));
-  assign arrival_near = live & ((arrival_line == expected_line) | (arrival_line == issue_line));
+  assign arrival_near = live & ((arrival_line == start_line) | (arrival_line == expected_line) | (arrival_line == issue_line));
 
-  assign duplicate_next = live & (range_wraps ? (next_above_expected | next_below_issue)
-                                              : (next_above_expected & next_below_issue));
+  assign duplicate_next = live & (range_wraps ? (next_above_start | next_below_issue)
+                                              : (next_above_start & next_below_issue));
 
-  // an allocation behind this stream on its line stops before the expected position
-  assign ahead = live & line_at_expected & (expected_offset > candidate_offset);
-  assign ahead_offset = expected_offset;
+  // an allocation behind this stream on its line stops before its first issued position
+  assign ahead = live & line_at_start & (start_offset > candidate_offset);
+  assign ahead_offset = start_offset;
 
   // end of life
   logic drained;
