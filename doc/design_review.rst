@@ -429,3 +429,15 @@ last rows give the mutants that the bench leaves alive and why.
        included (48 where 25 were expected in ``+test=lookup_count``).
      - Fixed in the design. Only unconfirmed reads while lookups are on count.
      - ``+test=lookup_count``
+   * - ``+test=streams`` seeds 35 and 39 fail the two-interleaved pass: 7 of
+       44 addresses of sequence 1 are never prefetched where the check allows
+       5 (about one per line end). A chain now ends before a line that holds
+       another live stream's first issued position, so the entries of that
+       line before the position are given up. Without that rule the chain
+       issued the other stream's positions again (seed 65).
+     - Accepted and listed as a miss (``regress`` in signoff/pending). The
+       check stays as it is. Loading such a line with its end cut at the
+       other stream's first issued position would keep those entries, but it
+       puts a compare on the chained line's commit, which is the design's
+       worst setup path, and it has not been built.
+     - ``make regress`` (listed miss)

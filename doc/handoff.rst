@@ -9,10 +9,9 @@ seen by the processor in :doc:`integration`. This document covers what the
 integration of the layout and timing needs. Every measured figure stands in
 the section Figures of the last run.
 
-The views are those of release 1.0. Release 1.1, a functional ECO of the
-replay engine, keeps the ports, pins, pin order, outline, clocks and power
-grid of release 1.0, and its timing and power are not yet signed off
-(:doc:`release_notes`). Its views will stand in ``views/eco1/`` beside these.
+The views are those of release 1.0. Release 1.1 repairs the RTL and is laid
+out anew with the ports, pin order, outline, clocks and power grid of release
+1.0 (:doc:`release_notes`). Its views replace these once it is signed off.
 
 Views
 -----

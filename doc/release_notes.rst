@@ -4,104 +4,85 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 changes the replay engine's stream recency as a functional ECO
-on release 1.0's final database, and corrects three stimulus and checking
-faults of the bench. It is not released: its first ECO run, F1, misses setup
-in the changed logic, and it has no sign-off run (Status, below). Release 1.0 stays buildable as it was: the RTL frozen at
-a712f04, the bench and the flow are unchanged in the repository, and every
-change is a patch in ``eco/`` that ``make`` applies to a copy of the sources
-(``build/eco1/src``), in the order of ``eco/series``.
+Release 1.1 is release 1.0 with seven rules of the replay engine, the
+metadata path and the configuration repaired, laid out anew by the flow from
+the repaired RTL in ``rtl/``. Its layout and sign-off are in the Status
+below. The release 1.0 RTL stays at its release commit (4b437a6), where
+``make signoff`` rebuilds it.
 
 Function
 ~~~~~~~~
 
-An allocation refused because it lies in a live stream's range now renews
-that stream's recency, as an allocation does, in the cycle after the refusal.
-Of several such streams the lowest-numbered one is renewed, and an allocation
-accepted in the next cycle takes the renewal's place. Four new registers hold
-the renewed stream for that cycle. Before, a stream that fell behind at a line
-end stayed live on those refused allocations but kept its old recency, so it
-could be replaced as least recently used while misses still passed through
-its range, and the next trigger there issued its entries a second time. The
-rule is stated in :doc:`interface`, table Requests that meet, and in
-:doc:`plan`, section Replay engine. Nothing else changes at the ports: the
-pins, their order and shapes, the outline, the clocks and the constraints are
-release 1.0's.
+.. list-table:: Repairs
+   :header-rows: 1
+   :widths: 30 50 20
 
-The regression (``make regress``, every test of the bench at seeds 1 to 72)
-gives 808 of 864 passing runs on release 1.0 and 829 on release 1.1
-(``runs/regress_release1_0.rst``, ``runs/regress_release1_1.rst``). The 35
-runs that still fail are all of ``+test=streams`` and all of one kind: a
-sequence that no stream follows when eight or twelve sequences are replayed
-interleaved at full rate. The design drops those allocations for want of a
-line register, as the specification states, and the check asks for more
-than it states. It stays as it is, as a listed miss in ``signoff/pending``.
-:doc:`design_review`, section Weaknesses found while building, gives each
-cause, the rule that it breaks or not, and its fix.
+   * - Rule
+     - Repair
+     - Test
+   * - One prefetch out per cycle at one miss per cycle
+     - A line register that skips an entry equal to the current miss issues
+       the entry after it in the same cycle, except on the last two entries of
+       a line and in a cycle in which an allocation is committed.
+     - ``+test=catch_up``
+   * - No stream issues a position that another live stream has issued
+     - Every stream keeps its first issued position, which bounds its range
+       below. A stream that starts behind a live one on its line ends before
+       that stream's first issued position and ends its chain there, a line
+       register behind a new stream's start is cut off and its chain ends, and
+       a chain ends before a line that holds a live stream's first issued,
+       expected or issue position.
+     - ``+test=one_issue``, ``+test=streams +seed=65``
+   * - A refused allocation renews the stream whose range holds it
+     - The lowest-numbered such stream is renewed in the next cycle from four
+       registers, unless an allocation takes its place.
+     - ``+test=streams +seed=63``
+   * - Metadata work is carried out where it was queued for
+     - clk_mc takes HIST_BASE, HIST_SIZE and INDEX_BASE only while its
+       enables are clear and STATUS.md_idle is set, so ``rst_fab_n`` or a base
+       written in two halves no longer moves queued work.
+     - ``+test=fab_reset_queue``
+   * - A new history region holds no line of the old one
+     - A new HIST_BASE or HIST_SIZE restarts the packer at line 0 with
+       generation 0, reruns the index sweep and the tag clear and clears the
+       sample count. An allocation read at or beyond HIST_SIZE is refused and
+       counted in md_misses_dropped.
+     - ``+test=region_change``
+   * - No line is lost while the write queue has room
+     - A packer write that a fill kept off the metadata cache port goes first
+       in the next cycle, and that cycle's fill is not written into the cache.
+     - ``+test=return_burst``
+   * - lookups counts unconfirmed misses only
+     - The index read of a confirmed sampled miss is no longer counted.
+     - ``+test=lookup_count``
 
-The ECO
-~~~~~~~
+Software sees three changes. A region written while metadata work waits or an
+enable is set takes effect only at a later transfer made while idle.
+STATUS.md_idle also waits for the packer's full line. lookups is lower by the
+confirmed sampled misses. The ports, their order and shapes, the outline, the
+clocks and the constraints are release 1.0's. Every register, the new ones
+among them, is a scan flop on a chain, and the chain lengths are those of
+``views/tpf_scan_chains.txt`` of the release build.
 
-``make eco1`` synthesizes the patched copy with release 1.0's settings and
-compares the result with release 1.0's synthesized netlist
-(``eco/netlist_diff.py``). End points are the inputs of registers, clock
-gates and macros and the output ports, with registers matched by name. An end
-point is unchanged where its logic has the same structure in both netlists.
-Where the structure differs, random simulation of 4,096 patterns at the
-registers and inputs decides: an end point whose values differ is changed,
-and one whose values agree is taken as unchanged without a proof of its own,
-which the sign-off equivalence check between the final netlist and the
-patched synthesis then gives. The new logic of a changed end point is the
-patched netlist's cone back to nets that equal a release net, by structure
-or by value and a SAT proof, and those nets are taken from the database by
-the instance that drives them.
-
-``eco/eco1.tcl`` then works on release 1.0's final database. It removes the
-fill, adds the new cells, moves the changed end points onto them and removes
-the cells that only the old logic read. Each new cell starts at the mean of
-its connections and goes to the nearest legal site with every other cell
-locked. Nets whose pins changed are routed again, with the release's own
-route and its handling of DRT-1231. The release's ECO stage (``flow/eco.tcl``)
-then repairs shift hold, setup and hold on the extraction where the change
-moved them, and its finish stage fills the rows, so that the whole ECO runs
-the same closure code as release 1.0. A register that only the patched
-netlist has is added under its own name and hung on the nearest free-running
-leaf buffer of the clk_mc tree that keeps at most 20 registers within 20 um.
-Such registers are not stitched into a scan chain, and the chains keep their
-order and length.
+The regression (``make regress``, every test of the bench at seeds 1 to 72,
+those of the extra bench runs included) is in
+``runs/regress_release1_1.rst``, beside release 1.0's in
+``runs/regress_release1_0.rst``. Its failing runs are all of
+``+test=streams``: a sequence that no stream follows when eight or twelve
+sequences are replayed interleaved at full rate, which the specification
+allows (listed miss ``regress``), and at two seeds a two-interleaved pass
+that leaves 7 of 44 addresses unprefetched where the check allows 5, because
+a chain now ends before a line that holds another stream's first issued
+position. :doc:`design_review`, section Weaknesses found while building,
+gives each cause.
 
 Status
 ~~~~~~
 
-F1 (``runs/f1_eco.rst``) ran the comparison, the edit, its route and the
-connectivity check to their end: 32 end points changed, 1,423 cells added, 307
-removed, 2,407 nets routed again with no violation. Setup then misses by
-356.8 ps at SS on the path from the candidate's line through the range compare
-and the age update into the streams' ages, and the ECO stage's sizing brought
-it only to -153.3 ps, so F1 was stopped there. The path is about 1.3 ns long
-at SS whatever its placement, because the patch makes the ages depend on the
-range compare in the same cycle. eco/0001 was therefore replaced by the
-version above, which renews the stream a cycle later from four new registers.
-It passes the same regression (829 of 864 runs, the same 35 listed seeds) and
-the bench's function checks. Its edit, F2 (``runs/f2_eco.rst``), added the
-four registers on clk_mc leaf buffers and placed 1,249 cells, but misses setup
-by 255 ps on the placement estimate: the renewal was held back when the same
-stream was confirmed, which put the confirmation compare in front of the age
-update. The landed eco/0001 takes that confirmation out of the age update's
-confirmation touch instead (F3, 634 new cells), and its placement estimate
-misses by 270 ps on the path from the allocation decision into the ages,
-whose new logic is deeper than release 1.0's and unsized. The age update must
-let the allocation select last, as release 1.0's does, before the ECO can
-close. Nothing of release 1.1 changes
-the ports, the pins, the outline, the clocks or the power grid, and
-:doc:`handoff` stays that of release 1.0 until release 1.1 is signed off.
+RESULT_STATUS_NOTES
 
-Release 1.0 is rebuilt exactly by a plain ``make signoff`` of a new checkout
-at the flow's default of 10 threads (run R12, ``runs/r12_rebuild.rst``): 3
-hours 55 minutes, SIGNOFF PASS with 28 checks, every own check passing, and
-the GDS, netlist, views, ``runs/signoff.csv`` and ``doc/skew_schedule.rst``
-equal to the released ones.
-
+Release 1.0
+-----------
 
 Release 1.0 is the block as built by run R11 from the RTL frozen at a712f04.
 Its recorded sign-off run (28 checks passed) and its release run

@@ -71,7 +71,7 @@ longer waits on the confirmation. A confirmation of the renewed stream in the
 renewal's cycle is taken out of the age update's confirmation touch instead,
 so that the stream is touched once. With eco/0002 and 0003 it gives the same
 regression, 829 of 864 runs with the same 35 listed seeds
-(``runs/regress_release1_1.rst``), mutants 26 of 30 and 19 of 20 and coverage
+(``runs/regress_eco1.rst``), mutants 26 of 30 and 19 of 20 and coverage
 99.2% and 98.1% (the new survivor, 15, is the reset mutant whose proof did not
 finish within its minute under load, as doc/design_review.rst records).
 

@@ -200,6 +200,44 @@ cells and macros.
      - none
      - not run
      - not counted
+   * - P0
+     - release 1.0 with the refused-allocation renewal, 8 threads
+     - placement, in :doc:`r14_release`
+     - -10.2
+     - -0.04
+     - not timed
+     - not run
+     - not run
+     - not counted
+   * - P1
+     - as P0 with catch-up, first single-issue rule and burst port rule, 8
+       threads
+     - placement, in :doc:`r14_release`
+     - -46.3
+     - -1.51
+     - not timed
+     - not run
+     - not run
+     - not counted
+   * - R13
+     - release 1.1 before the first issued position bounded the range
+     - global route (+8.9 ps, hold +5.0 ps), stopped in detailed route, in
+       :doc:`r14_release`
+     - -103.1 (placement)
+     - -5.09 (placement)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not counted
+   * - R14
+     - release 1.1
+     - RESULT_R14_STAGE
+     - RESULT_R14_WNS
+     - RESULT_R14_TNS
+     - RESULT_R14_HOLD
+     - RESULT_R14_OVERFLOW
+     - RESULT_R14_DRC
+     - RESULT_R14_AREA
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1
@@ -214,9 +252,14 @@ cells and macros.
      - 808 of 864
      - :doc:`regress_release1_0`
    * - Q2
-     - release 1.1 (eco/0001 to 0003 as landed; the first and second
-       eco/0001 gave the same runs)
+     - the ECO patches eco/0001 to 0003 as landed at c2aa2ba (the first and
+       second eco/0001 gave the same runs)
      - 829 of 864
+     - :doc:`regress_eco1`
+   * - Q3
+     - release 1.1 (rtl/ with the repairs, 18 tests with those of the extra
+       bench runs)
+     - RESULT_Q3
      - :doc:`regress_release1_1`
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,
@@ -228,4 +271,5 @@ closure round on the release placement) and :doc:`r7_release` (the release
 build from a clean checkout) and :doc:`r8_release` (the next release build,
 with trials P3, E2 and E3) and :doc:`r9_release` (the release build R9 and the build R10 of the later flow) and :doc:`r11_release` (the release build R11 with trial E4) and
 :doc:`r12_rebuild` (release 1.0 rebuilt at the default thread count) and
-:doc:`f1_eco` and :doc:`f2_eco` (the ECO runs F1 to F3 of release 1.1).
+:doc:`f1_eco` and :doc:`f2_eco` (the ECO runs F1 to F3 of the refused-allocation
+renewal) and :doc:`r14_release` (release 1.1's layout, with P0, P1 and R13).

@@ -443,6 +443,6 @@ built = "build/tpf/views/skew_schedule.rst"
 top = "tpf_tb"
 files = ["model/tpf_model_pkg.sv", "model/tpf_model.sv", "tb/tpf_tb_ahb.sv", "tb/tpf_tb_mesh.sv", "tb/tpf_tb_controller.sv", "tb/tpf_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=streams +seed=63", "+test=streams +seed=65", "+test=slots +seed=35", "+test=yield +seed=2", "+test=yield +seed=24",
+plusargs = ["+test=streams +seed=63", "+test=slots +seed=35", "+test=yield +seed=2", "+test=yield +seed=24",
             "+test=catch_up", "+test=one_issue", "+test=lookup_count", "+test=fab_reset_queue", "+test=region_change",
             "+test=return_burst"]

@@ -1849,6 +1849,15 @@ module tpf_tb
       fail("no stream started where a stream ended before two idle windows");
     end
 
+    // nor does a stream left with its first position unconfirmed
+    wait_mc(300);
+    prefetch_count = u_model.prefetched(sequence_a[43]);
+    send(sequence_a[42]);
+    wait_mc(40);
+    if (u_model.prefetched(sequence_a[43]) == prefetch_count) begin
+      fail("no stream started at the first issued position of a stream idle for two windows");
+    end
+
     // five streams on line 3, a sixth at the start of line 1
     wait_mc(300);
     for (int position = 46; position >= 42; position--) begin

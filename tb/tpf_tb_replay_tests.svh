@@ -132,6 +132,39 @@
   localparam int ISSUE_SEQUENCES = 5;
   localparam int ISSUE_PASSES = 3;
 
+  // A trigger behind a live stream must not run on into the positions that
+  // the stream has issued and had confirmed, while that stream stays live.
+  task automatic behind_start_phase();
+    address_list_t learnt;
+    address_list_t filler;
+    learnt = make_group(140, 48);
+    filler = make_group(141, 14);
+    set_ctrl(CTRL_RECORD | CTRL_REPLAY);
+    u_model.recording = 1;
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    send_paced(learnt, 0, 47, 4);
+    send_paced(filler, 0, 13, 4);
+    drain();
+    wait_md_idle();
+
+    // the first stream starts near position 25, the second near 7
+    set_ctrl(CTRL_REPLAY);
+    u_model.recording = 0;
+    u_model.repeat_window = 60;
+    u_mesh.enable = 1;
+    for (int index = 20; index <= 40; index++) begin
+      send(learnt[index]);
+    end
+    for (int index = 2; index <= 40; index++) begin
+      send(learnt[index]);
+    end
+    drain();
+    wait_mc(300);
+    u_model.repeat_window = 0;
+    u_model.forget_prefetches();
+  endtask
+
   task automatic test_one_issue();
     setup_t value;
     address_list_t groups [$];
@@ -174,6 +207,7 @@
       u_model.forget_prefetches();
     end
     $display("bench: %0d prefetches repeated with no miss in between", repeat_seen);
+    behind_start_phase();
     final_history_check();
     check_counters();
   endtask
