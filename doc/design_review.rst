@@ -265,7 +265,7 @@ last rows give the mutants that the bench leaves alive and why.
        presented for 2,048 cycles after it. The proof needs more than the
        check's minute.
      - none
-   * - Mutant 14 survives: the clear term of ``halt`` in the clk_mc side of the
+   * - Mutant 13 survives: the clear term of ``halt`` in the clk_mc side of the
        ingress FIFO stuck at 0.
      - No check within the specification can reach it. While ``clear`` is
        high both clk_mc pointers are held at zero, so nothing is popped with
@@ -274,14 +274,37 @@ last rows give the mutants that the bench leaves alive and why.
        eight clk_mc cycles at the synchronizer, well below the specification's
        minimum lengths of ``rst_mesh_n`` and ``rst_mc_n``.
      - none
-   * - Mutant 15 survives: the clk_mc reset of ``row_shift_copy`` lost.
+   * - Mutant 14 survives: the clk_mc reset of ``row_shift_copy`` lost.
      - It changes no output, because every metadata command waits for
        cfg_loaded, which the reset clears and the next configuration transfer
        sets with ``row_shift`` reloaded. The proof finished in an earlier run
        and found it equivalent, and under load it did not finish within its
        minute.
      - none
-   * - Mutant 107 survives: ``allocation_accept`` stuck at 1 in the victim term
+   * - Mutant 5 survives: bit 4 of the constant 0 inverted in the entry after
+       the current one of line register 0, taken when that entry lies beyond
+       offset 11.
+     - No check within the specification can reach it. The entry after is
+       issued only where neither of the line's last two entries is current, so
+       the constant reaches the queue writer only in cycles without a push,
+       where it shows on ``mc_pf_addr`` while the port is empty and
+       ``mc_pf_valid`` is low. The specification gives no value for
+       ``mc_pf_addr`` then, and the proof does not end within the check's
+       limit.
+     - none
+   * - Mutant 100 survives: the catch-up compare of a successor with a recent
+       miss stuck at 1, so that every successor counts as seen and a new
+       stream starts after the fourth.
+     - Open. The first successors of a trigger are then never issued, and the
+       bench's coverage checks allow about one skipped entry per line end, so
+       they pass it. A check that the first successor of a trigger at a low
+       miss rate is prefetched would catch it, and the bench has none yet.
+     - none
+   * - Mutant 109 survives: the queue-count term of stream 7's next-address
+       push stuck at 1.
+     - Open. Not analysed in this release.
+     - none
+   * - Mutant 105 survives: ``allocation_accept`` stuck at 1 in the victim term
        of ``chain_commit``, so a chained line is refused whenever its stream is
        the one an allocation would take.
      - Open. An arriving stream is taken only when all eight streams are live
@@ -289,9 +312,9 @@ last rows give the mutants that the bench leaves alive and why.
        arrives later, which costs entries at a line end that the tests allow
        to be skipped. A check needs all eight streams live and a line register
        free when the chained line of the least recently used one arrives, and
-       the bench has none yet. In release 1.1 the regression fails it at
-       ``+test=streams`` seeds 11 and 18, which pass without it, and passes it
-       at seed 24, which fails without it. Both differences come from the
+       the bench has none yet. With the ECO patches the regression failed it
+       at ``+test=streams`` seeds 11 and 18, which passed without it, and
+       passed it at seed 24, which failed without it. Both differences come from the
        check that every interleaved sequence is followed, which asks for more
        than the specification states (row below), so neither is a check of
        the rule that the mutant breaks (:doc:`plan`, section Replay engine:

@@ -79,7 +79,12 @@ gives each cause.
 Status
 ~~~~~~
 
-RESULT_STATUS_NOTES
+Release 1.1 is laid out by run R14 (``runs/r14_release.rst``), a clean
+build of ffd944e at 10 threads. Its views and its sign-off run are given there
+once they have run. The mutants bar (26 of 30) is missed by one: the five
+survivors of the draw over all modules are out of reach of any test within
+the specification (:doc:`design_review`), so the item stands in
+``signoff/pending`` and a release run of the command cannot end SIGNOFF PASS.
 
 Release 1.0
 -----------

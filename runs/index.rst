@@ -231,13 +231,14 @@ cells and macros.
      - not counted
    * - R14
      - release 1.1
-     - RESULT_R14_STAGE
-     - RESULT_R14_WNS
-     - RESULT_R14_TNS
-     - RESULT_R14_HOLD
-     - RESULT_R14_OVERFLOW
-     - RESULT_R14_DRC
-     - RESULT_R14_AREA
+     - global route (+10.7 ps, hold +5.0 ps), detailed route running, in
+       :doc:`r14_release`
+     - -85.3 (placement)
+     - -4.22 (placement)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - not counted
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1
@@ -257,9 +258,10 @@ cells and macros.
      - 829 of 864
      - :doc:`regress_eco1`
    * - Q3
-     - release 1.1 (rtl/ with the repairs, 18 tests with those of the extra
-       bench runs)
-     - RESULT_Q3
+     - release 1.1 at ffd944e (rtl/ with the repairs, 18 tests with those of
+       the extra bench runs; the later phase of one_issue and check of slots
+       ran at seeds 1 to 8 and 1 to 72)
+     - 1,263 of 1,296
      - :doc:`regress_release1_1`
 
 Records: :doc:`s1_s2_synthesis`, :doc:`p1_placement`, :doc:`p2_placement`,

@@ -63,4 +63,10 @@ replay engine.
 R14
 ---
 
-RESULT_R14
+R14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ffd944e
+at 10 threads, started at 18:47. Its placement estimate read -85.3 ps
+(-4.22 ns), the repair after the clock tree +58.5 ps setup and +3.2 ps hold,
+and global route 0 overflow with +10.7 ps setup and +5.0 ps hold. Its clone
+was moved to d348b57 during detailed route; that commit changes the bench,
+the sign-off configuration and documents only, which no stage of the flow
+reads. The later stages have not ended at the time of this record.
