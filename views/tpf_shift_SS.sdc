@@ -9,2552 +9,2552 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 60.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_dq_level[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_ready}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_ready}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[100]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[101]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[102]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[103]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[104]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[105]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[106]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[107]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[108]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[109]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[110]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[111]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[112]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[113]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[114]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[115]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[116]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[117]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[118]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[119]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[120]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[121]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[122]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[123]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[124]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[125]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[126]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[127]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[128]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[129]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[130]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[131]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[132]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[133]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[134]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[135]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[136]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[137]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[138]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[139]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[140]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[141]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[142]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[143]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[144]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[145]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[146]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[147]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[148]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[149]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[150]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[151]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[152]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[153]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[154]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[155]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[156]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[157]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[158]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[159]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[160]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[161]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[162]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[163]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[164]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[165]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[166]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[167]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[168]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[169]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[170]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[171]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[172]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[173]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[174]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[175]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[176]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[177]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[178]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[179]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[180]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[181]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[182]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[183]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[184]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[185]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[186]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[187]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[188]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[189]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[190]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[191]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[192]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[192]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[193]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[193]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[194]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[194]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[195]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[195]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[196]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[196]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[197]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[197]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[198]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[198]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[199]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[199]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[200]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[200]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[201]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[201]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[202]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[202]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[203]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[203]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[204]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[204]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[205]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[205]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[206]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[206]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[207]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[207]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[208]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[208]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[209]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[209]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[210]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[210]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[211]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[211]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[212]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[212]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[213]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[213]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[214]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[214]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[215]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[215]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[216]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[216]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[217]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[217]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[218]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[218]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[219]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[219]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[220]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[220]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[221]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[221]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[222]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[222]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[223]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[223]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[224]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[224]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[225]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[225]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[226]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[226]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[227]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[227]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[228]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[228]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[229]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[229]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[230]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[230]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[231]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[231]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[232]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[232]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[233]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[233]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[234]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[234]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[235]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[235]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[236]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[236]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[237]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[237]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[238]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[238]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[239]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[239]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[240]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[240]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[241]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[241]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[242]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[242]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[243]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[243]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[244]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[244]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[245]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[245]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[246]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[246]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[247]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[247]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[248]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[248]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[249]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[249]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[250]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[250]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[251]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[251]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[252]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[252]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[253]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[253]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[254]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[254]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[255]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[255]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[256]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[256]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[257]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[257]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[258]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[258]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[259]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[259]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[260]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[260]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[261]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[261]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[262]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[262]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[263]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[263]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[264]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[264]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[265]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[265]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[266]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[266]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[267]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[267]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[268]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[268]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[269]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[269]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[270]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[270]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[271]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[271]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[272]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[272]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[273]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[273]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[274]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[274]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[275]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[275]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[276]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[276]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[277]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[277]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[278]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[278]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[279]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[279]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[280]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[280]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[281]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[281]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[282]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[282]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[283]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[283]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[284]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[284]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[285]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[285]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[286]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[286]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[287]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[287]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[288]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[288]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[289]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[289]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[290]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[290]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[291]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[291]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[292]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[292]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[293]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[293]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[294]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[294]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[295]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[295]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[296]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[296]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[297]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[297]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[298]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[298]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[299]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[299]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[300]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[300]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[301]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[301]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[302]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[302]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[303]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[303]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[304]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[304]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[305]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[305]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[306]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[306]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[307]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[307]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[308]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[308]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[309]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[309]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[310]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[310]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[311]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[311]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[312]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[312]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[313]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[313]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[314]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[314]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[315]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[315]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[316]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[316]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[317]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[317]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[318]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[318]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[319]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[319]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[320]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[320]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[321]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[321]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[322]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[322]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[323]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[323]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[324]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[324]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[325]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[325]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[326]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[326]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[327]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[327]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[328]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[328]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[329]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[329]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[330]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[330]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[331]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[331]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[332]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[332]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[333]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[333]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[334]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[334]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[335]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[335]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[336]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[336]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[337]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[337]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[338]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[338]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[339]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[339]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[340]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[340]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[341]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[341]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[342]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[342]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[343]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[343]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[344]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[344]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[345]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[345]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[346]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[346]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[347]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[347]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[348]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[348]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[349]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[349]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[350]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[350]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[351]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[351]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[352]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[352]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[353]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[353]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[354]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[354]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[355]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[355]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[356]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[356]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[357]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[357]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[358]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[358]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[359]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[359]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[360]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[360]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[361]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[361]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[362]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[362]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[363]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[363]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[364]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[364]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[365]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[365]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[366]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[366]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[367]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[367]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[368]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[368]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[369]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[369]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[370]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[370]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[371]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[371]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[372]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[372]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[373]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[373]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[374]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[374]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[375]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[375]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[376]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[376]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[377]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[377]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[378]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[378]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[379]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[379]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[380]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[380]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[381]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[381]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[382]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[382]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[383]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[383]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[384]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[384]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[385]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[385]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[386]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[386]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[387]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[387]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[388]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[388]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[389]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[389]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[390]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[390]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[391]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[391]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[392]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[392]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[393]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[393]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[394]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[394]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[395]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[395]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[396]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[396]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[397]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[397]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[398]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[398]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[399]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[399]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[400]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[400]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[401]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[401]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[402]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[402]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[403]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[403]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[404]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[404]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[405]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[405]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[406]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[406]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[407]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[407]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[408]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[408]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[409]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[409]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[410]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[410]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[411]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[411]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[412]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[412]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[413]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[413]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[414]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[414]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[415]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[415]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[416]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[416]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[417]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[417]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[418]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[418]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[419]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[419]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[420]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[420]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[421]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[421]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[422]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[422]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[423]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[423]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[424]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[424]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[425]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[425]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[426]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[426]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[427]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[427]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[428]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[428]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[429]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[429]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[430]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[430]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[431]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[431]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[432]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[432]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[433]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[433]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[434]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[434]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[435]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[435]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[436]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[436]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[437]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[437]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[438]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[438]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[439]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[439]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[440]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[440]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[441]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[441]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[442]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[442]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[443]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[443]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[444]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[444]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[445]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[445]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[446]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[446]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[447]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[447]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[448]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[448]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[449]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[449]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[450]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[450]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[451]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[451]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[452]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[452]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[453]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[453]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[454]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[454]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[455]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[455]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[456]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[456]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[457]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[457]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[458]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[458]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[459]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[459]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[460]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[460]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[461]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[461]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[462]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[462]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[463]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[463]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[464]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[464]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[465]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[465]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[466]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[466]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[467]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[467]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[468]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[468]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[469]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[469]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[470]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[470]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[471]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[471]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[472]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[472]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[473]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[473]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[474]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[474]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[475]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[475]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[476]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[476]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[477]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[477]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[478]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[478]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[479]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[479]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[480]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[480]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[481]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[481]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[482]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[482]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[483]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[483]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[484]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[484]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[485]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[485]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[486]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[486]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[487]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[487]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[488]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[488]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[489]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[489]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[490]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[490]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[491]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[491]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[492]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[492]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[493]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[493]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[494]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[494]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[495]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[495]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[496]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[496]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[497]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[497]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[498]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[498]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[499]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[499]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[500]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[500]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[501]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[501]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[502]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[502]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[503]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[503]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[504]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[504]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[505]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[505]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[506]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[506]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[507]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[507]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[508]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[508]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[509]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[509]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[510]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[510]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[511]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[511]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[64]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[65]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[66]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[67]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[68]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[69]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[70]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[71]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[72]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[73]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[74]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[75]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[76]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[77]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[78]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[79]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[80]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[81]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[82]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[83]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[84]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[85]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[86]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[87]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[88]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[89]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[90]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[91]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[92]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[93]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[94]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[95]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[96]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[97]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[98]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[99]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[10]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[11]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[12]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[13]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[14]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[16]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[17]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[18]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[19]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[20]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[21]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[22]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[23]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[24]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[25]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[26]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[27]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[28]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[29]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[30]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[31]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[32]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[33]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[34]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[35]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[36]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[37]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[38]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[39]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[8]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[9]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_valid}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_fab_n}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_fab_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_mc_n}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_mc_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_mesh_n}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {rst_mesh_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[32]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[33]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[34]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[34]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[35]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[35]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[36]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[36]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[37]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[37]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[38]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[38]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[39]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[39]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_addr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_tag[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_valid}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[100]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[100]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[101]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[101]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[102]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[102]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[103]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[103]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[104]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[104]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[105]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[105]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[106]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[106]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[107]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[107]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[108]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[108]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[109]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[109]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[110]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[110]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[111]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[111]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[112]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[112]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[113]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[113]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[114]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[114]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[115]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[115]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[116]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[116]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[117]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[117]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[118]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[118]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[119]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[119]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[120]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[120]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[121]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[121]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[122]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[122]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[123]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[123]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[124]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[124]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[125]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[125]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[126]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[126]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[127]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[127]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[128]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[128]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[129]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[129]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[130]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[130]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[131]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[131]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[132]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[132]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[133]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[133]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[134]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[134]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[135]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[135]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[136]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[136]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[137]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[137]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[138]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[138]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[139]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[139]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[140]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[140]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[141]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[141]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[142]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[142]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[143]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[143]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[144]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[144]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[145]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[145]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[146]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[146]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[147]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[147]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[148]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[148]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[149]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[149]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[150]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[150]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[151]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[151]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[152]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[152]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[153]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[153]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[154]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[154]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[155]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[155]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[156]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[156]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[157]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[157]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[158]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[158]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[159]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[159]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[160]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[160]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[161]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[161]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[162]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[162]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[163]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[163]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[164]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[164]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[165]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[165]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[166]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[166]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[167]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[167]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[168]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[168]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[169]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[169]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[170]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[170]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[171]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[171]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[172]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[172]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[173]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[173]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[174]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[174]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[175]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[175]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[176]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[176]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[177]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[177]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[178]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[178]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[179]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[179]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[180]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[180]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[181]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[181]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[182]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[182]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[183]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[183]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[184]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[184]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[185]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[185]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[186]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[186]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[187]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[187]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[188]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[188]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[189]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[189]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[190]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[190]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[191]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[191]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[192]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[192]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[193]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[193]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[194]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[194]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[195]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[195]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[196]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[196]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[197]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[197]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[198]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[198]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[199]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[199]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[200]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[200]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[201]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[201]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[202]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[202]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[203]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[203]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[204]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[204]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[205]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[205]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[206]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[206]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[207]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[207]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[208]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[208]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[209]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[209]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[210]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[210]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[211]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[211]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[212]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[212]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[213]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[213]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[214]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[214]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[215]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[215]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[216]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[216]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[217]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[217]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[218]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[218]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[219]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[219]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[220]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[220]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[221]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[221]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[222]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[222]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[223]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[223]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[224]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[224]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[225]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[225]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[226]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[226]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[227]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[227]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[228]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[228]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[229]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[229]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[230]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[230]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[231]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[231]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[232]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[232]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[233]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[233]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[234]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[234]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[235]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[235]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[236]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[236]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[237]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[237]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[238]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[238]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[239]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[239]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[240]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[240]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[241]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[241]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[242]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[242]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[243]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[243]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[244]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[244]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[245]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[245]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[246]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[246]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[247]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[247]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[248]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[248]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[249]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[249]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[250]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[250]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[251]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[251]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[252]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[252]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[253]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[253]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[254]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[254]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[255]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[255]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[256]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[256]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[257]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[257]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[258]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[258]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[259]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[259]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[260]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[260]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[261]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[261]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[262]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[262]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[263]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[263]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[264]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[264]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[265]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[265]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[266]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[266]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[267]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[267]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[268]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[268]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[269]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[269]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[270]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[270]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[271]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[271]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[272]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[272]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[273]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[273]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[274]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[274]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[275]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[275]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[276]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[276]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[277]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[277]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[278]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[278]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[279]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[279]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[280]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[280]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[281]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[281]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[282]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[282]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[283]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[283]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[284]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[284]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[285]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[285]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[286]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[286]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[287]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[287]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[288]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[288]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[289]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[289]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[290]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[290]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[291]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[291]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[292]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[292]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[293]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[293]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[294]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[294]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[295]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[295]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[296]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[296]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[297]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[297]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[298]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[298]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[299]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[299]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[300]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[300]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[301]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[301]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[302]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[302]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[303]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[303]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[304]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[304]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[305]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[305]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[306]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[306]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[307]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[307]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[308]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[308]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[309]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[309]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[310]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[310]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[311]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[311]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[312]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[312]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[313]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[313]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[314]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[314]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[315]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[315]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[316]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[316]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[317]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[317]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[318]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[318]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[319]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[319]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[320]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[320]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[321]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[321]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[322]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[322]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[323]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[323]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[324]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[324]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[325]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[325]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[326]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[326]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[327]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[327]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[328]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[328]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[329]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[329]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[32]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[330]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[330]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[331]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[331]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[332]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[332]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[333]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[333]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[334]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[334]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[335]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[335]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[336]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[336]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[337]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[337]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[338]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[338]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[339]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[339]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[33]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[340]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[340]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[341]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[341]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[342]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[342]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[343]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[343]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[344]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[344]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[345]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[345]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[346]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[346]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[347]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[347]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[348]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[348]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[349]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[349]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[34]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[350]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[350]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[351]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[351]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[352]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[352]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[353]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[353]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[354]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[354]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[355]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[355]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[356]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[356]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[357]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[357]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[358]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[358]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[359]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[359]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[35]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[360]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[360]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[361]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[361]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[362]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[362]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[363]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[363]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[364]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[364]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[365]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[365]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[366]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[366]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[367]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[367]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[368]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[368]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[369]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[369]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[36]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[370]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[370]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[371]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[371]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[372]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[372]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[373]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[373]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[374]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[374]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[375]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[375]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[376]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[376]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[377]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[377]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[378]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[378]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[379]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[379]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[37]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[380]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[380]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[381]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[381]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[382]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[382]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[383]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[383]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[384]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[384]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[385]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[385]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[386]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[386]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[387]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[387]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[388]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[388]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[389]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[389]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[38]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[390]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[390]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[391]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[391]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[392]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[392]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[393]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[393]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[394]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[394]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[395]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[395]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[396]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[396]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[397]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[397]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[398]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[398]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[399]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[399]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[39]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[400]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[400]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[401]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[401]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[402]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[402]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[403]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[403]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[404]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[404]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[405]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[405]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[406]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[406]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[407]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[407]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[408]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[408]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[409]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[409]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[40]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[410]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[410]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[411]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[411]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[412]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[412]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[413]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[413]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[414]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[414]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[415]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[415]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[416]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[416]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[417]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[417]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[418]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[418]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[419]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[419]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[41]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[420]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[420]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[421]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[421]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[422]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[422]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[423]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[423]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[424]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[424]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[425]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[425]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[426]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[426]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[427]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[427]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[428]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[428]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[429]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[429]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[42]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[430]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[430]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[431]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[431]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[432]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[432]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[433]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[433]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[434]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[434]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[435]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[435]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[436]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[436]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[437]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[437]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[438]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[438]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[439]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[439]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[43]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[440]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[440]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[441]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[441]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[442]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[442]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[443]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[443]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[444]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[444]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[445]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[445]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[446]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[446]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[447]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[447]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[448]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[448]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[449]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[449]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[44]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[450]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[450]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[451]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[451]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[452]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[452]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[453]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[453]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[454]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[454]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[455]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[455]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[456]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[456]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[457]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[457]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[458]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[458]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[459]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[459]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[45]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[460]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[460]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[461]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[461]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[462]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[462]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[463]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[463]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[464]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[464]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[465]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[465]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[466]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[466]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[467]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[467]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[468]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[468]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[469]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[469]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[46]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[470]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[470]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[471]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[471]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[472]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[472]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[473]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[473]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[474]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[474]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[475]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[475]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[476]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[476]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[477]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[477]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[478]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[478]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[479]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[479]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[47]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[480]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[480]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[481]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[481]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[482]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[482]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[483]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[483]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[484]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[484]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[485]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[485]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[486]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[486]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[487]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[487]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[488]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[488]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[489]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[489]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[48]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[490]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[490]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[491]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[491]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[492]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[492]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[493]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[493]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[494]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[494]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[495]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[495]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[496]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[496]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[497]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[497]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[498]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[498]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[499]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[499]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[49]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[500]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[500]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[501]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[501]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[502]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[502]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[503]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[503]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[504]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[504]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[505]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[505]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[506]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[506]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[507]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[507]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[508]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[508]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[509]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[509]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[50]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[510]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[510]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[511]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[511]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[51]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[52]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[53]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[54]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[55]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[56]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[57]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[58]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[59]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[60]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[61]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[62]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[63]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[64]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[64]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[65]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[65]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[66]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[66]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[67]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[67]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[68]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[68]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[69]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[69]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[70]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[70]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[71]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[71]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[72]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[72]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[73]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[73]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[74]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[74]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[75]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[75]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[76]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[76]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[77]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[77]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[78]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[78]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[79]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[79]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[80]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[80]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[81]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[81]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[82]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[82]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[83]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[83]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[84]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[84]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[85]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[85]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[86]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[86]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[87]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[87]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[88]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[88]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[89]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[89]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[90]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[90]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[91]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[91]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[92]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[92]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[93]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[93]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[94]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[94]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[95]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[95]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[96]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[96]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[97]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[97]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[98]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[98]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[99]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[99]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_write}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_md_write}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[10]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[11]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[12]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[13]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[14]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[16]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[17]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[18]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[19]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[20]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[21]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[22]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[23]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[24]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[25]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[26]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[27]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[28]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[29]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[30]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[31]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[32]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[33]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[34]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[34]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[35]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[35]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[36]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[36]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[37]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[37]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[38]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[38]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[39]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[39]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[8]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[9]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_valid}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mc_pf_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_ready}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {mesh_miss_ready}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[5].addr[24]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_dq_level[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_ready}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_ready}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[100]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[101]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[102]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[103]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[104]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[105]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[106]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[107]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[108]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[109]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[110]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[111]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[112]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[113]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[114]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[115]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[116]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[117]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[118]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[119]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[120]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[121]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[122]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[123]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[124]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[125]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[126]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[127]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[128]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[129]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[130]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[131]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[132]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[133]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[134]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[135]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[136]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[137]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[138]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[139]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[140]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[141]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[142]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[143]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[144]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[145]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[146]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[147]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[148]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[149]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[150]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[151]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[152]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[153]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[154]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[155]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[156]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[157]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[158]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[159]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[160]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[161]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[162]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[163]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[164]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[165]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[166]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[167]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[168]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[169]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[170]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[171]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[172]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[173]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[174]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[175]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[176]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[177]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[178]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[179]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[180]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[181]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[182]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[183]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[184]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[185]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[186]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[187]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[188]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[189]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[190]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[191]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[192]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[192]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[193]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[193]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[194]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[194]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[195]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[195]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[196]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[196]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[197]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[197]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[198]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[198]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[199]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[199]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[200]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[200]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[201]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[201]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[202]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[202]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[203]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[203]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[204]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[204]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[205]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[205]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[206]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[206]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[207]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[207]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[208]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[208]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[209]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[209]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[210]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[210]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[211]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[211]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[212]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[212]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[213]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[213]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[214]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[214]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[215]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[215]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[216]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[216]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[217]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[217]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[218]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[218]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[219]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[219]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[220]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[220]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[221]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[221]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[222]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[222]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[223]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[223]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[224]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[224]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[225]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[225]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[226]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[226]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[227]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[227]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[228]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[228]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[229]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[229]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[230]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[230]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[231]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[231]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[232]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[232]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[233]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[233]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[234]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[234]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[235]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[235]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[236]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[236]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[237]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[237]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[238]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[238]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[239]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[239]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[240]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[240]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[241]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[241]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[242]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[242]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[243]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[243]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[244]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[244]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[245]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[245]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[246]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[246]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[247]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[247]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[248]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[248]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[249]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[249]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[250]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[250]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[251]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[251]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[252]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[252]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[253]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[253]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[254]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[254]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[255]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[255]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[256]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[256]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[257]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[257]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[258]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[258]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[259]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[259]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[260]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[260]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[261]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[261]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[262]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[262]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[263]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[263]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[264]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[264]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[265]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[265]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[266]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[266]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[267]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[267]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[268]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[268]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[269]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[269]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[270]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[270]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[271]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[271]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[272]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[272]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[273]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[273]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[274]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[274]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[275]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[275]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[276]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[276]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[277]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[277]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[278]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[278]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[279]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[279]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[280]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[280]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[281]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[281]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[282]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[282]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[283]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[283]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[284]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[284]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[285]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[285]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[286]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[286]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[287]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[287]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[288]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[288]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[289]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[289]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[290]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[290]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[291]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[291]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[292]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[292]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[293]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[293]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[294]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[294]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[295]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[295]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[296]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[296]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[297]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[297]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[298]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[298]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[299]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[299]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[300]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[300]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[301]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[301]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[302]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[302]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[303]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[303]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[304]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[304]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[305]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[305]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[306]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[306]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[307]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[307]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[308]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[308]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[309]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[309]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[310]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[310]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[311]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[311]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[312]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[312]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[313]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[313]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[314]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[314]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[315]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[315]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[316]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[316]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[317]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[317]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[318]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[318]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[319]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[319]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[320]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[320]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[321]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[321]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[322]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[322]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[323]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[323]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[324]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[324]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[325]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[325]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[326]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[326]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[327]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[327]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[328]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[328]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[329]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[329]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[330]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[330]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[331]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[331]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[332]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[332]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[333]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[333]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[334]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[334]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[335]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[335]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[336]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[336]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[337]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[337]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[338]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[338]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[339]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[339]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[340]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[340]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[341]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[341]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[342]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[342]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[343]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[343]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[344]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[344]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[345]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[345]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[346]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[346]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[347]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[347]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[348]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[348]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[349]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[349]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[350]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[350]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[351]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[351]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[352]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[352]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[353]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[353]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[354]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[354]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[355]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[355]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[356]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[356]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[357]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[357]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[358]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[358]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[359]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[359]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[360]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[360]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[361]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[361]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[362]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[362]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[363]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[363]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[364]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[364]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[365]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[365]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[366]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[366]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[367]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[367]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[368]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[368]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[369]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[369]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[370]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[370]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[371]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[371]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[372]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[372]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[373]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[373]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[374]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[374]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[375]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[375]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[376]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[376]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[377]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[377]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[378]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[378]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[379]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[379]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[380]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[380]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[381]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[381]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[382]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[382]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[383]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[383]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[384]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[384]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[385]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[385]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[386]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[386]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[387]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[387]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[388]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[388]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[389]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[389]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[390]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[390]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[391]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[391]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[392]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[392]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[393]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[393]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[394]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[394]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[395]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[395]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[396]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[396]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[397]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[397]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[398]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[398]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[399]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[399]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[400]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[400]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[401]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[401]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[402]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[402]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[403]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[403]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[404]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[404]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[405]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[405]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[406]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[406]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[407]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[407]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[408]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[408]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[409]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[409]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[410]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[410]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[411]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[411]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[412]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[412]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[413]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[413]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[414]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[414]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[415]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[415]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[416]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[416]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[417]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[417]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[418]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[418]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[419]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[419]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[420]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[420]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[421]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[421]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[422]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[422]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[423]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[423]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[424]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[424]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[425]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[425]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[426]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[426]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[427]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[427]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[428]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[428]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[429]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[429]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[430]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[430]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[431]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[431]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[432]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[432]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[433]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[433]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[434]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[434]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[435]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[435]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[436]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[436]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[437]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[437]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[438]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[438]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[439]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[439]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[440]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[440]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[441]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[441]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[442]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[442]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[443]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[443]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[444]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[444]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[445]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[445]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[446]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[446]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[447]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[447]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[448]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[448]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[449]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[449]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[450]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[450]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[451]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[451]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[452]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[452]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[453]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[453]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[454]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[454]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[455]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[455]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[456]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[456]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[457]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[457]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[458]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[458]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[459]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[459]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[460]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[460]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[461]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[461]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[462]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[462]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[463]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[463]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[464]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[464]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[465]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[465]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[466]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[466]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[467]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[467]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[468]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[468]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[469]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[469]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[470]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[470]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[471]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[471]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[472]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[472]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[473]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[473]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[474]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[474]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[475]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[475]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[476]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[476]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[477]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[477]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[478]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[478]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[479]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[479]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[480]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[480]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[481]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[481]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[482]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[482]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[483]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[483]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[484]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[484]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[485]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[485]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[486]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[486]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[487]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[487]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[488]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[488]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[489]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[489]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[490]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[490]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[491]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[491]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[492]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[492]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[493]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[493]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[494]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[494]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[495]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[495]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[496]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[496]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[497]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[497]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[498]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[498]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[499]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[499]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[500]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[500]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[501]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[501]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[502]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[502]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[503]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[503]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[504]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[504]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[505]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[505]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[506]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[506]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[507]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[507]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[508]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[508]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[509]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[509]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[510]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[510]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[511]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[511]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[64]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[65]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[66]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[67]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[68]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[69]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[70]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[71]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[72]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[73]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[74]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[75]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[76]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[77]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[78]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[79]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[80]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[81]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[82]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[83]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[84]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[85]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[86]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[87]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[88]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[89]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[90]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[91]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[92]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[93]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[94]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[95]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[96]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[97]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[98]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[99]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_rd_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[10]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[11]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[12]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[13]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[14]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[16]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[17]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[18]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[19]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[20]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[21]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[22]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[23]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[24]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[25]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[26]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[27]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[28]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[29]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[30]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[31]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[32]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[32]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[33]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[33]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[34]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[34]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[35]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[35]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[36]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[36]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[37]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[37]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[38]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[38]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[39]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[39]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[8]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[9]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_valid}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_fab_n}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_fab_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_mc_n}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_mc_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_mesh_n}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {rst_mesh_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[32]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[33]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[34]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[34]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[35]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[35]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[36]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[36]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[37]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[37]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[38]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[38]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[39]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[39]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_addr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_tag[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_valid}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[100]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[100]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[101]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[101]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[102]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[102]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[103]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[103]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[104]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[104]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[105]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[105]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[106]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[106]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[107]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[107]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[108]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[108]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[109]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[109]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[110]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[110]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[111]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[111]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[112]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[112]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[113]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[113]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[114]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[114]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[115]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[115]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[116]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[116]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[117]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[117]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[118]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[118]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[119]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[119]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[120]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[120]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[121]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[121]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[122]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[122]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[123]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[123]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[124]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[124]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[125]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[125]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[126]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[126]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[127]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[127]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[128]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[128]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[129]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[129]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[130]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[130]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[131]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[131]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[132]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[132]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[133]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[133]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[134]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[134]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[135]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[135]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[136]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[136]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[137]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[137]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[138]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[138]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[139]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[139]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[140]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[140]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[141]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[141]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[142]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[142]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[143]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[143]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[144]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[144]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[145]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[145]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[146]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[146]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[147]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[147]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[148]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[148]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[149]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[149]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[150]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[150]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[151]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[151]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[152]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[152]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[153]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[153]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[154]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[154]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[155]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[155]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[156]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[156]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[157]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[157]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[158]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[158]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[159]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[159]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[160]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[160]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[161]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[161]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[162]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[162]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[163]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[163]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[164]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[164]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[165]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[165]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[166]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[166]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[167]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[167]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[168]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[168]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[169]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[169]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[170]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[170]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[171]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[171]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[172]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[172]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[173]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[173]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[174]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[174]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[175]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[175]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[176]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[176]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[177]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[177]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[178]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[178]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[179]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[179]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[180]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[180]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[181]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[181]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[182]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[182]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[183]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[183]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[184]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[184]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[185]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[185]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[186]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[186]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[187]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[187]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[188]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[188]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[189]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[189]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[190]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[190]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[191]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[191]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[192]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[192]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[193]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[193]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[194]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[194]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[195]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[195]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[196]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[196]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[197]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[197]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[198]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[198]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[199]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[199]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[200]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[200]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[201]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[201]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[202]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[202]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[203]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[203]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[204]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[204]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[205]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[205]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[206]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[206]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[207]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[207]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[208]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[208]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[209]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[209]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[210]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[210]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[211]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[211]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[212]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[212]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[213]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[213]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[214]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[214]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[215]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[215]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[216]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[216]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[217]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[217]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[218]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[218]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[219]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[219]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[220]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[220]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[221]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[221]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[222]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[222]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[223]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[223]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[224]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[224]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[225]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[225]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[226]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[226]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[227]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[227]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[228]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[228]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[229]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[229]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[230]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[230]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[231]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[231]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[232]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[232]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[233]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[233]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[234]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[234]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[235]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[235]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[236]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[236]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[237]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[237]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[238]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[238]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[239]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[239]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[240]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[240]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[241]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[241]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[242]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[242]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[243]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[243]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[244]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[244]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[245]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[245]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[246]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[246]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[247]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[247]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[248]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[248]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[249]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[249]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[250]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[250]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[251]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[251]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[252]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[252]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[253]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[253]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[254]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[254]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[255]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[255]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[256]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[256]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[257]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[257]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[258]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[258]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[259]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[259]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[260]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[260]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[261]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[261]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[262]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[262]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[263]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[263]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[264]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[264]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[265]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[265]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[266]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[266]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[267]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[267]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[268]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[268]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[269]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[269]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[270]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[270]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[271]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[271]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[272]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[272]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[273]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[273]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[274]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[274]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[275]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[275]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[276]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[276]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[277]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[277]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[278]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[278]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[279]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[279]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[280]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[280]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[281]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[281]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[282]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[282]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[283]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[283]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[284]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[284]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[285]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[285]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[286]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[286]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[287]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[287]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[288]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[288]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[289]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[289]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[290]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[290]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[291]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[291]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[292]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[292]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[293]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[293]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[294]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[294]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[295]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[295]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[296]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[296]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[297]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[297]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[298]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[298]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[299]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[299]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[300]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[300]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[301]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[301]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[302]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[302]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[303]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[303]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[304]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[304]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[305]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[305]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[306]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[306]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[307]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[307]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[308]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[308]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[309]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[309]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[310]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[310]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[311]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[311]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[312]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[312]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[313]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[313]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[314]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[314]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[315]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[315]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[316]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[316]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[317]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[317]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[318]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[318]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[319]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[319]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[320]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[320]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[321]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[321]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[322]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[322]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[323]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[323]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[324]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[324]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[325]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[325]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[326]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[326]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[327]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[327]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[328]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[328]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[329]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[329]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[32]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[330]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[330]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[331]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[331]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[332]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[332]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[333]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[333]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[334]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[334]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[335]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[335]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[336]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[336]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[337]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[337]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[338]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[338]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[339]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[339]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[33]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[340]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[340]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[341]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[341]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[342]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[342]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[343]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[343]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[344]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[344]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[345]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[345]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[346]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[346]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[347]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[347]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[348]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[348]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[349]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[349]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[34]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[350]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[350]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[351]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[351]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[352]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[352]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[353]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[353]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[354]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[354]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[355]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[355]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[356]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[356]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[357]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[357]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[358]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[358]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[359]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[359]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[35]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[360]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[360]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[361]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[361]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[362]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[362]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[363]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[363]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[364]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[364]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[365]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[365]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[366]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[366]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[367]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[367]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[368]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[368]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[369]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[369]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[36]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[370]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[370]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[371]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[371]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[372]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[372]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[373]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[373]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[374]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[374]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[375]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[375]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[376]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[376]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[377]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[377]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[378]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[378]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[379]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[379]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[37]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[380]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[380]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[381]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[381]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[382]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[382]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[383]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[383]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[384]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[384]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[385]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[385]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[386]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[386]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[387]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[387]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[388]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[388]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[389]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[389]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[38]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[390]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[390]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[391]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[391]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[392]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[392]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[393]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[393]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[394]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[394]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[395]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[395]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[396]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[396]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[397]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[397]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[398]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[398]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[399]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[399]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[39]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[400]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[400]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[401]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[401]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[402]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[402]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[403]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[403]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[404]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[404]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[405]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[405]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[406]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[406]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[407]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[407]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[408]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[408]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[409]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[409]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[40]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[410]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[410]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[411]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[411]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[412]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[412]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[413]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[413]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[414]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[414]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[415]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[415]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[416]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[416]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[417]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[417]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[418]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[418]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[419]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[419]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[41]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[420]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[420]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[421]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[421]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[422]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[422]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[423]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[423]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[424]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[424]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[425]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[425]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[426]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[426]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[427]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[427]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[428]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[428]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[429]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[429]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[42]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[430]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[430]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[431]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[431]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[432]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[432]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[433]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[433]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[434]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[434]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[435]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[435]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[436]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[436]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[437]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[437]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[438]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[438]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[439]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[439]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[43]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[440]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[440]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[441]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[441]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[442]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[442]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[443]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[443]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[444]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[444]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[445]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[445]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[446]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[446]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[447]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[447]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[448]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[448]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[449]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[449]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[44]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[450]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[450]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[451]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[451]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[452]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[452]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[453]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[453]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[454]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[454]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[455]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[455]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[456]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[456]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[457]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[457]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[458]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[458]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[459]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[459]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[45]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[460]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[460]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[461]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[461]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[462]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[462]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[463]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[463]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[464]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[464]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[465]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[465]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[466]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[466]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[467]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[467]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[468]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[468]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[469]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[469]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[46]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[470]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[470]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[471]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[471]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[472]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[472]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[473]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[473]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[474]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[474]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[475]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[475]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[476]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[476]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[477]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[477]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[478]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[478]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[479]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[479]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[47]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[480]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[480]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[481]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[481]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[482]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[482]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[483]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[483]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[484]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[484]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[485]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[485]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[486]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[486]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[487]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[487]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[488]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[488]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[489]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[489]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[48]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[490]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[490]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[491]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[491]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[492]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[492]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[493]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[493]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[494]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[494]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[495]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[495]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[496]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[496]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[497]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[497]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[498]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[498]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[499]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[499]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[49]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[500]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[500]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[501]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[501]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[502]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[502]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[503]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[503]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[504]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[504]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[505]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[505]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[506]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[506]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[507]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[507]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[508]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[508]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[509]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[509]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[50]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[510]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[510]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[511]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[511]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[51]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[52]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[53]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[54]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[55]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[56]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[57]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[58]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[59]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[60]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[61]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[62]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[63]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[64]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[64]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[65]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[65]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[66]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[66]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[67]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[67]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[68]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[68]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[69]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[69]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[70]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[70]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[71]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[71]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[72]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[72]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[73]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[73]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[74]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[74]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[75]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[75]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[76]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[76]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[77]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[77]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[78]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[78]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[79]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[79]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[80]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[80]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[81]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[81]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[82]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[82]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[83]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[83]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[84]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[84]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[85]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[85]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[86]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[86]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[87]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[87]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[88]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[88]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[89]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[89]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[90]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[90]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[91]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[91]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[92]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[92]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[93]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[93]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[94]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[94]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[95]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[95]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[96]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[96]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[97]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[97]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[98]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[98]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[99]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[99]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_wdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_write}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_md_write}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[10]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[11]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[12]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[13]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[14]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[16]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[17]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[18]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[19]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[20]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[21]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[22]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[23]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[24]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[25]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[26]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[27]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[28]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[29]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[30]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[31]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[32]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[33]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[34]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[34]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[35]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[35]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[36]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[36]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[37]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[37]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[38]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[38]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[39]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[39]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[8]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[9]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_addr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_valid}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mc_pf_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_ready}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {mesh_miss_ready}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress/g_entry[7].addr[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_false_path -hold\
-    -from [list [get_cells {_113164_}]\
-           [get_cells {_113165_}]\
-           [get_cells {_113166_}]\
+    -from [list [get_cells {_116255_}]\
+           [get_cells {_116256_}]\
+           [get_cells {_116257_}]\
            [get_cells {scan_lockup_0}]\
            [get_cells {scan_lockup_1}]\
            [get_cells {scan_lockup_2}]\
@@ -4065,7 +4065,7 @@ set_false_path -hold\
            [get_cells {u_cache/dirty[99]$_SDFFE_PN0P_}]\
            [get_cells {u_cache/dirty[9]$_SDFFE_PN0P_}]\
            [get_cells {u_cache/event_md_dropped$_SDFF_PN0_}]\
-           [get_cells {u_cache/init_busy$_SDFF_PN1_}]\
+           [get_cells {u_cache/init_busy$_SDFF_PP1_}]\
            [get_cells {u_cache/md_miss_addr[0]$_DFF_P_}]\
            [get_cells {u_cache/md_miss_addr[10]$_DFF_P_}]\
            [get_cells {u_cache/md_miss_addr[11]$_DFF_P_}]\
@@ -4107,6 +4107,7 @@ set_false_path -hold\
            [get_cells {u_cache/md_miss_addr[8]$_DFF_P_}]\
            [get_cells {u_cache/md_miss_addr[9]$_DFF_P_}]\
            [get_cells {u_cache/md_miss_valid$_SDFF_PN0_}]\
+           [get_cells {u_cache/pack_first$_SDFF_PN0_}]\
            [get_cells {u_cache/result_data[0]$_DFF_P_}]\
            [get_cells {u_cache/result_data[100]$_DFF_P_}]\
            [get_cells {u_cache/result_data[101]$_DFF_P_}]\
@@ -4619,14 +4620,14 @@ set_false_path -hold\
            [get_cells {u_cache/result_data[98]$_DFF_P_}]\
            [get_cells {u_cache/result_data[99]$_DFF_P_}]\
            [get_cells {u_cache/result_data[9]$_DFF_P_}]\
-           [get_cells {u_cache/sweep_slot[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_cache/sweep_slot[7]$_SDFFE_PN0P_}]\
+           [get_cells {u_cache/sweep_slot[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_cache/sweep_slot[7]$_SDFFE_PP0P_}]\
            [get_cells {u_cache/u_data_bank0/u_macro}]\
            [get_cells {u_cache/u_data_bank1/u_macro}]\
            [get_cells {u_cache/u_data_bank2/u_macro}]\
@@ -4687,28 +4688,28 @@ set_false_path -hold\
            [get_cells {u_config/hist_base_copy[7]$_SDFF_PN0_}]\
            [get_cells {u_config/hist_base_copy[8]$_SDFF_PN0_}]\
            [get_cells {u_config/hist_base_copy[9]$_SDFF_PN0_}]\
-           [get_cells {u_config/hist_size_copy[0]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[10]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[11]$_SDFF_PP0_}]\
+           [get_cells {u_config/hist_size_copy[0]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[10]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[11]$_SDFF_PN0_}]\
            [get_cells {u_config/hist_size_copy[12]$_SDFF_PN1_}]\
-           [get_cells {u_config/hist_size_copy[13]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[14]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[15]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[16]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[17]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[18]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[19]$_SDFF_PP0_}]\
+           [get_cells {u_config/hist_size_copy[13]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[14]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[15]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[16]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[17]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[18]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[19]$_SDFF_PN0_}]\
            [get_cells {u_config/hist_size_copy[1]$_SDFF_PN0_}]\
-           [get_cells {u_config/hist_size_copy[20]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[21]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[2]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[3]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[4]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[5]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[6]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[7]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[8]$_SDFF_PP0_}]\
-           [get_cells {u_config/hist_size_copy[9]$_SDFF_PP0_}]\
+           [get_cells {u_config/hist_size_copy[20]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[21]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[2]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[3]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[4]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[5]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[6]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[7]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[8]$_SDFF_PN0_}]\
+           [get_cells {u_config/hist_size_copy[9]$_SDFF_PN0_}]\
            [get_cells {u_config/index_base_copy[0]$_SDFF_PN0_}]\
            [get_cells {u_config/index_base_copy[10]$_SDFF_PN0_}]\
            [get_cells {u_config/index_base_copy[11]$_SDFF_PN0_}]\
@@ -4752,6 +4753,7 @@ set_false_path -hold\
            [get_cells {u_config/index_copy$_SDFFE_PP0P_}]\
            [get_cells {u_config/loaded$_SDFFE_PP0P_}]\
            [get_cells {u_config/record_copy$_SDFFE_PP0P_}]\
+           [get_cells {u_config/region_restart$_SDFF_PN0_}]\
            [get_cells {u_config/replay_copy$_SDFFE_PP0P_}]\
            [get_cells {u_config/row_shift_copy[0]$_SDFF_PN1_}]\
            [get_cells {u_config/row_shift_copy[1]$_SDFF_PN1_}]\
@@ -7400,7 +7402,7 @@ set_false_path -hold\
            [get_cells {u_ingress/write_gray[2]$_SDFF_PP0_}]\
            [get_cells {u_ingress/write_gray[3]$_SDFF_PP0_}]\
            [get_cells {u_ingress/write_gray[4]$_SDFF_PP0_}]\
-           [get_cells {u_packer/full_valid$_SDFFE_PN0P_}]\
+           [get_cells {u_packer/full_valid$_SDFFE_PP0P_}]\
            [get_cells {u_packer/g_entry[0].stage[0]$_DFF_P_}]\
            [get_cells {u_packer/g_entry[0].stage[10]$_DFF_P_}]\
            [get_cells {u_packer/g_entry[0].stage[11]$_DFF_P_}]\
@@ -7842,33 +7844,33 @@ set_false_path -hold\
            [get_cells {u_packer/g_entry[9].stage[8]$_DFF_P_}]\
            [get_cells {u_packer/g_entry[9].stage[9]$_DFF_P_}]\
            [get_cells {u_packer/open_break$_SDFFE_PP0P_}]\
-           [get_cells {u_packer/open_generation[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_generation[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_generation[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_generation[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_generation[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[11]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[12]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[13]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[14]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[15]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[16]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[17]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[18]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[19]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[20]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[21]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_packer/open_line[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_packer/open_generation[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_generation[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_generation[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_generation[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_generation[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[11]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[12]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[13]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[14]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[16]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[17]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[18]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[19]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[20]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[21]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_packer/open_line[9]$_SDFFE_PP0P_}]\
            [get_cells {u_packer/open_offset[0]$_SDFFE_PP0P_}]\
            [get_cells {u_packer/open_offset[1]$_SDFFE_PP0P_}]\
            [get_cells {u_packer/open_offset[2]$_SDFFE_PP0P_}]\
@@ -8403,7 +8405,7 @@ set_false_path -hold\
            [get_cells {u_packer/pack_line[7]$_DFF_P_}]\
            [get_cells {u_packer/pack_line[8]$_DFF_P_}]\
            [get_cells {u_packer/pack_line[9]$_DFF_P_}]\
-           [get_cells {u_packer/wrapped$_SDFFE_PN0P_}]\
+           [get_cells {u_packer/wrapped$_SDFFE_PP0P_}]\
            [get_cells {u_replay/candidate_allocate$_SDFF_PN0_}]\
            [get_cells {u_replay/candidate_dropped$_SDFF_PN0_}]\
            [get_cells {u_replay/candidate_end[0]$_DFF_P_}]\
@@ -9655,6 +9657,10 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[0].u_stream/age[1]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[0].u_stream/age[2]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[0].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[0].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[0].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[0].u_stream/count[1]$_SDFF_PP0_}]\
@@ -9726,10 +9732,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[0].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[0].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[0].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[0].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[0].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[0].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[0].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[0].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[0].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[0].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -9833,10 +9835,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[0].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[0].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[0].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[0].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[1].u_stream/age[0]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[1].u_stream/age[1]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[1].u_stream/age[2]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[1].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[1].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[1].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[1].u_stream/count[1]$_SDFF_PP0_}]\
@@ -9908,10 +9936,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[1].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[1].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[1].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[1].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[1].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[1].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[1].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[1].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[1].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[1].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10015,10 +10039,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[1].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[1].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[1].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[1].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[2].u_stream/age[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[2].u_stream/age[1]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[2].u_stream/age[2]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[2].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[2].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[2].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[2].u_stream/count[1]$_SDFF_PP0_}]\
@@ -10090,10 +10140,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[2].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[2].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[2].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[2].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[2].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[2].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[2].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[2].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[2].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[2].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10197,10 +10243,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[2].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[2].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[2].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[2].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[3].u_stream/age[0]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[3].u_stream/age[1]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[3].u_stream/age[2]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[3].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[3].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[3].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[3].u_stream/count[1]$_SDFF_PP0_}]\
@@ -10272,10 +10344,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[3].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[3].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[3].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[3].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[3].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[3].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[3].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[3].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[3].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[3].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10379,10 +10447,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[3].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[3].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[3].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[3].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[4].u_stream/age[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[4].u_stream/age[1]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[4].u_stream/age[2]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[4].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[4].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[4].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[4].u_stream/count[1]$_SDFF_PP0_}]\
@@ -10454,10 +10548,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[4].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[4].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[4].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[4].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[4].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[4].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[4].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[4].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[4].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[4].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10561,10 +10651,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[4].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[4].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[4].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[4].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[5].u_stream/age[0]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[5].u_stream/age[1]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[5].u_stream/age[2]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[5].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[5].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[5].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[5].u_stream/count[1]$_SDFF_PP0_}]\
@@ -10636,10 +10752,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[5].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[5].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[5].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[5].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[5].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[5].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[5].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[5].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[5].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[5].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10743,10 +10855,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[5].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[5].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[5].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[5].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[6].u_stream/age[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[6].u_stream/age[1]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[6].u_stream/age[2]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[6].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[6].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[6].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[6].u_stream/count[1]$_SDFF_PP0_}]\
@@ -10818,10 +10956,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[6].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[6].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[6].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[6].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[6].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[6].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[6].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[6].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[6].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[6].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -10925,10 +11059,36 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[6].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[6].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[6].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[6].u_stream/start_line[9]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[7].u_stream/age[0]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[7].u_stream/age[1]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[7].u_stream/age[2]$_SDFF_PN1_}]\
            [get_cells {u_replay/g_stream[7].u_stream/age[3]$_SDFF_PP0_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/ahead_offset[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/ahead_offset[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/ahead_offset[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/ahead_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[7].u_stream/arriving$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[7].u_stream/count[0]$_SDFF_PP0_}]\
            [get_cells {u_replay/g_stream[7].u_stream/count[1]$_SDFF_PP0_}]\
@@ -11000,10 +11160,6 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[7].u_stream/expected_line[7]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[7].u_stream/expected_line[8]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[7].u_stream/expected_line[9]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[7].u_stream/expected_offset[0]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[7].u_stream/expected_offset[1]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[7].u_stream/expected_offset[2]$_DFFE_PP_}]\
-           [get_cells {u_replay/g_stream[7].u_stream/expected_offset[3]$_DFFE_PP_}]\
            [get_cells {u_replay/g_stream[7].u_stream/expected_valid$_SDFF_PN0_}]\
            [get_cells {u_replay/g_stream[7].u_stream/fetch_generation[0]$_DFF_P_}]\
            [get_cells {u_replay/g_stream[7].u_stream/fetch_generation[1]$_DFF_P_}]\
@@ -11107,6 +11263,32 @@ set_false_path -hold\
            [get_cells {u_replay/g_stream[7].u_stream/read_row[2]$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[7].u_stream/recent_before$_SDFFE_PN0P_}]\
            [get_cells {u_replay/g_stream[7].u_stream/recent_now$_SDFFE_PN0P_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[0]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[10]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[11]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[12]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[13]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[14]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[15]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[16]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[17]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[18]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[19]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[1]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[20]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[21]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[2]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[3]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[4]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[5]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[6]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[7]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[8]$_DFFE_PP_}]\
+           [get_cells {u_replay/g_stream[7].u_stream/start_line[9]$_DFFE_PP_}]\
+           [get_cells {u_replay/refresh_on$_SDFF_PN0_}]\
+           [get_cells {u_replay/refresh_stream[0]$_SDFF_PP0_}]\
+           [get_cells {u_replay/refresh_stream[1]$_SDFF_PP0_}]\
+           [get_cells {u_replay/refresh_stream[2]$_SDFF_PP0_}]\
            [get_cells {u_replay/return_alloc$_SDFF_PN0_}]\
            [get_cells {u_replay/return_chain$_SDFF_PN0_}]\
            [get_cells {u_replay/return_line[0]$_DFF_P_}]\
@@ -12014,6 +12196,7 @@ set_false_path -hold\
            [get_cells {u_sampler/bucket_request_victim[38]$_DFF_P_}]\
            [get_cells {u_sampler/event_displaced$_SDFF_PN0_}]\
            [get_cells {u_sampler/event_index_hit$_SDFF_PN0_}]\
+           [get_cells {u_sampler/event_lookup$_SDFF_PN0_}]\
            [get_cells {u_sampler/event_sample_dropped$_SDFF_PN0_}]\
            [get_cells {u_sampler/eviction_pointer[0]$_DFF_P_}]\
            [get_cells {u_sampler/eviction_pointer[10]$_DFF_P_}]\
@@ -12065,7 +12248,7 @@ set_false_path -hold\
            [get_cells {u_sampler/eviction_tag[8]$_DFF_P_}]\
            [get_cells {u_sampler/eviction_tag[9]$_DFF_P_}]\
            [get_cells {u_sampler/eviction_valid$_SDFF_PN0_}]\
-           [get_cells {u_sampler/init_busy$_SDFF_PN1_}]\
+           [get_cells {u_sampler/init_busy$_SDFF_PP1_}]\
            [get_cells {u_sampler/lookup_addr[0]$_DFF_P_}]\
            [get_cells {u_sampler/lookup_addr[10]$_DFF_P_}]\
            [get_cells {u_sampler/lookup_addr[11]$_DFF_P_}]\
@@ -12132,7 +12315,6 @@ set_false_path -hold\
            [get_cells {u_sampler/lookup_pointer[7]$_DFF_P_}]\
            [get_cells {u_sampler/lookup_pointer[8]$_DFF_P_}]\
            [get_cells {u_sampler/lookup_pointer[9]$_DFF_P_}]\
-           [get_cells {u_sampler/lookup_valid$_SDFF_PN0_}]\
            [get_cells {u_sampler/lookups_since_displaced[0]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/lookups_since_displaced[1]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/lookups_since_displaced[2]$_SDFFE_PP0P_}]\
@@ -12141,13 +12323,13 @@ set_false_path -hold\
            [get_cells {u_sampler/lookups_since_displaced[5]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/lookups_since_displaced[6]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/lookups_since_displaced[7]$_SDFFE_PN1P_}]\
-           [get_cells {u_sampler/recorded_count[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/recorded_count[6]$_SDFFE_PN0P_}]\
+           [get_cells {u_sampler/recorded_count[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/recorded_count[6]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/stage_addr[0]$_DFF_P_}]\
            [get_cells {u_sampler/stage_addr[10]$_DFF_P_}]\
            [get_cells {u_sampler/stage_addr[11]$_DFF_P_}]\
@@ -12188,20 +12370,19 @@ set_false_path -hold\
            [get_cells {u_sampler/stage_addr[7]$_DFF_P_}]\
            [get_cells {u_sampler/stage_addr[8]$_DFF_P_}]\
            [get_cells {u_sampler/stage_addr[9]$_DFF_P_}]\
-           [get_cells {u_sampler/stage_lookup$_SDFF_PN0_}]\
            [get_cells {u_sampler/stage_slot[0]$_SDFF_PN0_}]\
            [get_cells {u_sampler/stage_slot[1]$_SDFF_PN0_}]\
-           [get_cells {u_sampler/sweep_set[0]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[10]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[4]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[5]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[6]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[8]$_SDFFE_PN0P_}]\
-           [get_cells {u_sampler/sweep_set[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_sampler/sweep_set[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_sampler/sweep_set[9]$_SDFFE_PP0P_}]\
            [get_cells {u_sampler/u_index_cache/u_macro}]\
            [get_cells {u_sampler/u_update_queue/enqueue_slot[0]$_SDFFE_PN0P_}]\
            [get_cells {u_sampler/u_update_queue/enqueue_slot[1]$_SDFFE_PN0P_}]\
@@ -16585,9 +16766,9 @@ set_false_path -hold\
            [get_cells {u_scheduler/write_valid[7]$_SDFF_PN0_}]\
            [get_cells {u_scheduler/write_valid[8]$_SDFF_PN0_}]\
            [get_cells {u_scheduler/write_valid[9]$_SDFF_PN0_}]]\
-    -to [list [get_pins {_113164_/D}]\
-           [get_pins {_113165_/D}]\
-           [get_pins {_113166_/D}]\
+    -to [list [get_pins {_116255_/D}]\
+           [get_pins {_116256_/D}]\
+           [get_pins {_116257_/D}]\
            [get_pins {u_backing/buffer_stale[0]$_DFFE_PP_/D}]\
            [get_pins {u_backing/buffer_stale[1]$_DFF_P_/D}]\
            [get_pins {u_backing/buffer_state[0][0]$_SDFFCE_PP0P_/D}]\
@@ -18090,7 +18271,7 @@ set_false_path -hold\
            [get_pins {u_cache/dirty[99]$_SDFFE_PN0P_/D}]\
            [get_pins {u_cache/dirty[9]$_SDFFE_PN0P_/D}]\
            [get_pins {u_cache/event_md_dropped$_SDFF_PN0_/D}]\
-           [get_pins {u_cache/init_busy$_SDFF_PN1_/D}]\
+           [get_pins {u_cache/init_busy$_SDFF_PP1_/D}]\
            [get_pins {u_cache/md_miss_addr[0]$_DFF_P_/D}]\
            [get_pins {u_cache/md_miss_addr[10]$_DFF_P_/D}]\
            [get_pins {u_cache/md_miss_addr[11]$_DFF_P_/D}]\
@@ -18132,6 +18313,7 @@ set_false_path -hold\
            [get_pins {u_cache/md_miss_addr[8]$_DFF_P_/D}]\
            [get_pins {u_cache/md_miss_addr[9]$_DFF_P_/D}]\
            [get_pins {u_cache/md_miss_valid$_SDFF_PN0_/D}]\
+           [get_pins {u_cache/pack_first$_SDFF_PN0_/D}]\
            [get_pins {u_cache/result_data[0]$_DFF_P_/D}]\
            [get_pins {u_cache/result_data[100]$_DFF_P_/D}]\
            [get_pins {u_cache/result_data[101]$_DFF_P_/D}]\
@@ -18644,14 +18826,14 @@ set_false_path -hold\
            [get_pins {u_cache/result_data[98]$_DFF_P_/D}]\
            [get_pins {u_cache/result_data[99]$_DFF_P_/D}]\
            [get_pins {u_cache/result_data[9]$_DFF_P_/D}]\
-           [get_pins {u_cache/sweep_slot[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_cache/sweep_slot[7]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_cache/sweep_slot[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_cache/sweep_slot[7]$_SDFFE_PP0P_/D}]\
            [get_pins {u_cache/wb_data_valid$_SDFF_PN0_/D}]\
            [get_pins {u_config/batch_limit_copy[0]$_SDFF_PN0_/D}]\
            [get_pins {u_config/batch_limit_copy[1]$_SDFF_PN0_/D}]\
@@ -18707,28 +18889,28 @@ set_false_path -hold\
            [get_pins {u_config/hist_base_copy[7]$_SDFF_PN0_/D}]\
            [get_pins {u_config/hist_base_copy[8]$_SDFF_PN0_/D}]\
            [get_pins {u_config/hist_base_copy[9]$_SDFF_PN0_/D}]\
-           [get_pins {u_config/hist_size_copy[0]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[10]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[11]$_SDFF_PP0_/D}]\
+           [get_pins {u_config/hist_size_copy[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[11]$_SDFF_PN0_/D}]\
            [get_pins {u_config/hist_size_copy[12]$_SDFF_PN1_/D}]\
-           [get_pins {u_config/hist_size_copy[13]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[14]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[15]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[16]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[17]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[18]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[19]$_SDFF_PP0_/D}]\
+           [get_pins {u_config/hist_size_copy[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[16]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[17]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[18]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[19]$_SDFF_PN0_/D}]\
            [get_pins {u_config/hist_size_copy[1]$_SDFF_PN0_/D}]\
-           [get_pins {u_config/hist_size_copy[20]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[21]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[2]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[3]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[4]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[5]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[6]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[7]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[8]$_SDFF_PP0_/D}]\
-           [get_pins {u_config/hist_size_copy[9]$_SDFF_PP0_/D}]\
+           [get_pins {u_config/hist_size_copy[20]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[21]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_config/hist_size_copy[9]$_SDFF_PN0_/D}]\
            [get_pins {u_config/index_base_copy[0]$_SDFF_PN0_/D}]\
            [get_pins {u_config/index_base_copy[10]$_SDFF_PN0_/D}]\
            [get_pins {u_config/index_base_copy[11]$_SDFF_PN0_/D}]\
@@ -18772,6 +18954,7 @@ set_false_path -hold\
            [get_pins {u_config/index_copy$_SDFFE_PP0P_/D}]\
            [get_pins {u_config/loaded$_SDFFE_PP0P_/D}]\
            [get_pins {u_config/record_copy$_SDFFE_PP0P_/D}]\
+           [get_pins {u_config/region_restart$_SDFF_PN0_/D}]\
            [get_pins {u_config/replay_copy$_SDFFE_PP0P_/D}]\
            [get_pins {u_config/row_shift_copy[0]$_SDFF_PN1_/D}]\
            [get_pins {u_config/row_shift_copy[1]$_SDFF_PN1_/D}]\
@@ -21420,7 +21603,7 @@ set_false_path -hold\
            [get_pins {u_ingress/write_gray[2]$_SDFF_PP0_/D}]\
            [get_pins {u_ingress/write_gray[3]$_SDFF_PP0_/D}]\
            [get_pins {u_ingress/write_gray[4]$_SDFF_PP0_/D}]\
-           [get_pins {u_packer/full_valid$_SDFFE_PN0P_/D}]\
+           [get_pins {u_packer/full_valid$_SDFFE_PP0P_/D}]\
            [get_pins {u_packer/g_entry[0].stage[0]$_DFF_P_/D}]\
            [get_pins {u_packer/g_entry[0].stage[10]$_DFF_P_/D}]\
            [get_pins {u_packer/g_entry[0].stage[11]$_DFF_P_/D}]\
@@ -21862,33 +22045,33 @@ set_false_path -hold\
            [get_pins {u_packer/g_entry[9].stage[8]$_DFF_P_/D}]\
            [get_pins {u_packer/g_entry[9].stage[9]$_DFF_P_/D}]\
            [get_pins {u_packer/open_break$_SDFFE_PP0P_/D}]\
-           [get_pins {u_packer/open_generation[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_generation[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_generation[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_generation[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_generation[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[11]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[12]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[13]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[14]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[15]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[16]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[17]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[18]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[19]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[20]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[21]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[7]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[8]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_packer/open_line[9]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_packer/open_generation[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_generation[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_generation[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_generation[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_generation[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[10]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[11]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[12]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[13]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[14]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[15]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[16]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[17]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[18]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[19]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[20]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[21]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_packer/open_line[9]$_SDFFE_PP0P_/D}]\
            [get_pins {u_packer/open_offset[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_packer/open_offset[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_packer/open_offset[2]$_SDFFE_PP0P_/D}]\
@@ -22423,7 +22606,7 @@ set_false_path -hold\
            [get_pins {u_packer/pack_line[7]$_DFF_P_/D}]\
            [get_pins {u_packer/pack_line[8]$_DFF_P_/D}]\
            [get_pins {u_packer/pack_line[9]$_DFF_P_/D}]\
-           [get_pins {u_packer/wrapped$_SDFFE_PN0P_/D}]\
+           [get_pins {u_packer/wrapped$_SDFFE_PP0P_/D}]\
            [get_pins {u_replay/candidate_allocate$_SDFF_PN0_/D}]\
            [get_pins {u_replay/candidate_dropped$_SDFF_PN0_/D}]\
            [get_pins {u_replay/candidate_end[0]$_DFF_P_/D}]\
@@ -23675,6 +23858,10 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[0].u_stream/age[1]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/age[2]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -23746,10 +23933,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[0].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[0].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[0].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[0].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[0].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -23853,10 +24036,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[0].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[0].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[0].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/age[0]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/age[1]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/age[2]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -23928,10 +24137,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[1].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[1].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[1].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[1].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[1].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24035,10 +24240,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[1].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[1].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[1].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/age[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/age[1]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/age[2]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -24110,10 +24341,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[2].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[2].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[2].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[2].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[2].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24217,10 +24444,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[2].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[2].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[2].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/age[0]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/age[1]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/age[2]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -24292,10 +24545,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[3].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[3].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[3].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[3].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[3].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24399,10 +24648,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[3].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[3].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[3].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/age[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/age[1]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/age[2]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -24474,10 +24749,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[4].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[4].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[4].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[4].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[4].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24581,10 +24852,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[4].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[4].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[4].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/age[0]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/age[1]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/age[2]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -24656,10 +24953,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[5].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[5].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[5].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[5].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[5].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24763,10 +25056,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[5].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[5].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[5].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/age[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/age[1]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/age[2]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -24838,10 +25157,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[6].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[6].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[6].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[6].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[6].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -24945,10 +25260,36 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[6].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[6].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[6].u_stream/start_line[9]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/age[0]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/age[1]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/age[2]$_SDFF_PN1_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/age[3]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/ahead_offset[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/ahead_offset[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/ahead_offset[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/ahead_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/arriving$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/count[0]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/count[1]$_SDFF_PP0_/D}]\
@@ -25020,10 +25361,6 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[7].u_stream/expected_line[7]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/expected_line[8]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/expected_line[9]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[7].u_stream/expected_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[7].u_stream/expected_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[7].u_stream/expected_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_replay/g_stream[7].u_stream/expected_offset[3]$_DFFE_PP_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/expected_valid$_SDFF_PN0_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/fetch_generation[0]$_DFF_P_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/fetch_generation[1]$_DFF_P_/D}]\
@@ -25127,6 +25464,32 @@ set_false_path -hold\
            [get_pins {u_replay/g_stream[7].u_stream/read_row[2]$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/recent_before$_SDFFE_PN0P_/D}]\
            [get_pins {u_replay/g_stream[7].u_stream/recent_now$_SDFFE_PN0P_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[0]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[10]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[11]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[12]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[13]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[14]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[15]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[16]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[17]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[18]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[19]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[1]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[20]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[21]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[2]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[4]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[5]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[6]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[7]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[8]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/g_stream[7].u_stream/start_line[9]$_DFFE_PP_/D}]\
+           [get_pins {u_replay/refresh_on$_SDFF_PN0_/D}]\
+           [get_pins {u_replay/refresh_stream[0]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/refresh_stream[1]$_SDFF_PP0_/D}]\
+           [get_pins {u_replay/refresh_stream[2]$_SDFF_PP0_/D}]\
            [get_pins {u_replay/return_alloc$_SDFF_PN0_/D}]\
            [get_pins {u_replay/return_chain$_SDFF_PN0_/D}]\
            [get_pins {u_replay/return_line[0]$_DFF_P_/D}]\
@@ -26033,6 +26396,7 @@ set_false_path -hold\
            [get_pins {u_sampler/bucket_request_victim[38]$_DFF_P_/D}]\
            [get_pins {u_sampler/event_displaced$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/event_index_hit$_SDFF_PN0_/D}]\
+           [get_pins {u_sampler/event_lookup$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/event_sample_dropped$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/eviction_pointer[0]$_DFF_P_/D}]\
            [get_pins {u_sampler/eviction_pointer[10]$_DFF_P_/D}]\
@@ -26084,7 +26448,7 @@ set_false_path -hold\
            [get_pins {u_sampler/eviction_tag[8]$_DFF_P_/D}]\
            [get_pins {u_sampler/eviction_tag[9]$_DFF_P_/D}]\
            [get_pins {u_sampler/eviction_valid$_SDFF_PN0_/D}]\
-           [get_pins {u_sampler/init_busy$_SDFF_PN1_/D}]\
+           [get_pins {u_sampler/init_busy$_SDFF_PP1_/D}]\
            [get_pins {u_sampler/lookup_addr[0]$_DFF_P_/D}]\
            [get_pins {u_sampler/lookup_addr[10]$_DFF_P_/D}]\
            [get_pins {u_sampler/lookup_addr[11]$_DFF_P_/D}]\
@@ -26151,7 +26515,6 @@ set_false_path -hold\
            [get_pins {u_sampler/lookup_pointer[7]$_DFF_P_/D}]\
            [get_pins {u_sampler/lookup_pointer[8]$_DFF_P_/D}]\
            [get_pins {u_sampler/lookup_pointer[9]$_DFF_P_/D}]\
-           [get_pins {u_sampler/lookup_valid$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/lookups_since_displaced[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/lookups_since_displaced[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/lookups_since_displaced[2]$_SDFFE_PP0P_/D}]\
@@ -26160,13 +26523,13 @@ set_false_path -hold\
            [get_pins {u_sampler/lookups_since_displaced[5]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/lookups_since_displaced[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/lookups_since_displaced[7]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_sampler/recorded_count[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/recorded_count[6]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_sampler/recorded_count[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/recorded_count[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/stage_addr[0]$_DFF_P_/D}]\
            [get_pins {u_sampler/stage_addr[10]$_DFF_P_/D}]\
            [get_pins {u_sampler/stage_addr[11]$_DFF_P_/D}]\
@@ -26207,20 +26570,19 @@ set_false_path -hold\
            [get_pins {u_sampler/stage_addr[7]$_DFF_P_/D}]\
            [get_pins {u_sampler/stage_addr[8]$_DFF_P_/D}]\
            [get_pins {u_sampler/stage_addr[9]$_DFF_P_/D}]\
-           [get_pins {u_sampler/stage_lookup$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/stage_slot[0]$_SDFF_PN0_/D}]\
            [get_pins {u_sampler/stage_slot[1]$_SDFF_PN0_/D}]\
-           [get_pins {u_sampler/sweep_set[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[7]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[8]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_sampler/sweep_set[9]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_sampler/sweep_set[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[10]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[7]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_sampler/sweep_set[9]$_SDFFE_PP0P_/D}]\
            [get_pins {u_sampler/u_update_queue/enqueue_slot[0]$_SDFFE_PN0P_/D}]\
            [get_pins {u_sampler/u_update_queue/enqueue_slot[1]$_SDFFE_PN0P_/D}]\
            [get_pins {u_sampler/u_update_queue/forward_hit$_DFF_P_/D}]\
