@@ -9,9 +9,10 @@ seen by the processor in :doc:`integration`. This document covers what the
 integration of the layout and timing needs. Every measured figure stands in
 the section Figures of the last run.
 
-The views are those of release 1.0. Release 1.1 repairs the RTL and is laid
+Release 1.1 repairs the RTL and is laid
 out anew with the ports, pin order, outline, clocks and power grid of release
-1.0 (:doc:`release_notes`). Its views replace these once it is signed off.
+1.0 (:doc:`release_notes`). Its views (run R14) are committed in ``views/``, and the figures below stay
+release 1.0's until release 1.1 is signed off.
 
 Views
 -----

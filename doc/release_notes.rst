@@ -80,8 +80,15 @@ Status
 ~~~~~~
 
 Release 1.1 is laid out by run R14 (``runs/r14_release.rst``), a clean
-build of ffd944e at 10 threads. Its views and its sign-off run are given there
-once they have run. The mutants bar (26 of 30) is missed by one: the five
+build of ffd944e at 10 threads, whose views are committed (MANIFEST of
+d348b57, the build's clone). Its recorded sign-off run ends SIGNOFF FAIL with
+26 checks passed: setup +7.3 ps at SS, hold +3.3 ps at FF, IR drop 0.88% and
+1.09%, power 49.6 mW (estimates), clocks failed on clock pin slew (69.7 ps
+at TT on 5 pins, limit 60) and mutants open. check_clocks finds 3 clk_mc sinks
+outside the insertion window in the same leaf group. The ports, the pin order
+and the outline are unchanged (the LEF view is byte-identical to release
+1.0's), and :doc:`handoff` keeps release 1.0's figures until release 1.1 is
+signed off. The mutants bar (26 of 30) is missed by one: the five
 survivors of the draw over all modules are out of reach of any test within
 the specification (:doc:`design_review`), so the item stands in
 ``signoff/pending`` and a release run of the command cannot end SIGNOFF PASS.

@@ -231,14 +231,13 @@ cells and macros.
      - not counted
    * - R14
      - release 1.1
-     - global route (+10.7 ps, hold +5.0 ps), detailed route running, in
-       :doc:`r14_release`
-     - -85.3 (placement)
-     - -4.22 (placement)
-     - +5.0 (global route)
+     - sign-off, SIGNOFF FAIL on clock pin slew, in :doc:`r14_release`
+     - +7.3
      - 0
-     - not run
-     - not counted
+     - +3.3
+     - 0
+     - none beyond stock
+     - 11,681 cells
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1

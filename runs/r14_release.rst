@@ -64,9 +64,86 @@ R14
 ---
 
 R14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ffd944e
-at 10 threads, started at 18:47. Its placement estimate read -85.3 ps
-(-4.22 ns), the repair after the clock tree +58.5 ps setup and +3.2 ps hold,
-and global route 0 overflow with +10.7 ps setup and +5.0 ps hold. Its clone
-was moved to d348b57 during detailed route; that commit changes the bench,
-the sign-off configuration and documents only, which no stage of the flow
-reads. The later stages have not ended at the time of this record.
+at 10 threads: 2 hours 43 minutes from 18:47 to the views. Its placement
+estimate read -85.3 ps (-4.22 ns), the repair after the clock tree +58.5 ps
+setup and +3.2 ps hold, global route 0 overflow with +10.7 ps setup and
++5.0 ps hold, and detailed route ended with 0 violations. The ECO stage's
+first pass read +0.5 ps setup at SS, and its second pass +7.3 ps setup and
++3.3 ps hold at FF. The clone was moved to d348b57 during detailed route and
+to 4714bda (the committed views) before the sign-off run; those commits change
+the bench, the sign-off configuration, the views and documents only, which no
+stage of the flow reads. The make was stopped when its own sign-off run began,
+because the committed views were release 1.0's. ``make release-views`` then
+copied the views (4714bda), and the recorded run
+``signoff run signoff/tpf.toml -j 13 --record`` ran on the same build.
+
+.. image:: r14_routed.png
+   :width: 300
+
+The recorded run ends SIGNOFF FAIL: 26 checks pass, mutants is open on its
+listed row and clocks fails on clock pin slew.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 712 s
+   OPEN  mutants      1 of 2 items passed, 773 s
+   FAIL  clocks       14 of 16 items passed, 1577 s
+           fail slew/func/TT: 69.713 ps (at most 60), u_scheduler/g_table_entry[14].bucket$_DFF_P_/CLK; 5 of 14207 pins over
+   SIGNOFF FAIL tpf (not signed off): 26 passed; failed: clocks; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table:: Release 1.1 (R14) beside release 1.0 (R11)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - R11
+     - R14
+   * - setup, func, SS / TT / FF
+     - +5.1 / +203.6 / +280.6 ps
+     - +7.3 / +262.6 / +318.5 ps
+   * - hold, func, SS / TT / FF
+     - +8.8 / +5.6 / +4.1 ps
+     - +13.9 / +9.0 / +3.3 ps
+   * - hold, shift, SS / TT / FF
+     - +3.8 / +8.3 / +3.8 ps
+     - +13.0 / +9.0 / +4.9 ps
+   * - clk_mc insertion (check_clocks)
+     - 272.7 to 349.0 ps, 0 outside
+     - 267.5 to 353.3 ps, 3 of 12,765 outside
+   * - clock pin slew at TT
+     - 56.7 ps
+     - 69.7 ps on 5 pins (limit 60)
+   * - port-register skew (check_clocks)
+     - 28.6 / 13.8 / 25.2 ps
+     - 41.4 / 18.1 / 32.6 ps
+   * - hold cells, SLVT share
+     - 2.61%, 9.22%
+     - 2.71% (3,102 cells), 8.58%
+   * - static IR drop VDD / VSS
+     - 0.86% / 1.09%
+     - 0.88% / 1.09%
+   * - worst slew
+     - 311.2 ps
+     - 303.0 ps at SS
+   * - power at SS, workload
+     - 49.3 mW
+     - 49.6 mW
+   * - cells, synthesized / standard cells routed
+     - 67,140 / 73,186
+     - 68,779 / 75,358
+   * - scan chains
+     - 8
+     - 8 (six of 2,121 to 2,126 flops, two of 711 and 737)
+
+Own checks on R14: floorplan (``--routed``, 76,592 routed signal and clock
+nets read on M1 to M7), scan shift through all 8 chains, four-state reset,
+skew schedule (0 sinks with an offset), check-lef and check-liberty (SS and FF,
+largest gap 3.4 ps at mc_md_wdata[170]) pass. check_clocks fails on the three
+sinks outside the insertion window (listed). check-sdc had not ended when this
+record was written. The setup, hold, IR drop and power figures rest on the
+typical-only SRAM views and are estimates.
+
+Open: the five clock pins over 60 ps at TT and the three window misses lie in
+one leaf group of the u_scheduler registers. The next step is a scripted clock
+ECO on R14's routed database (resize or split that leaf buffer), then
+extraction and the views again.
