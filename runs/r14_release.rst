@@ -139,8 +139,9 @@ Own checks on R14: floorplan (``--routed``, 76,592 routed signal and clock
 nets read on M1 to M7), scan shift through all 8 chains, four-state reset,
 skew schedule (0 sinks with an offset), check-lef and check-liberty (SS and FF,
 largest gap 3.4 ps at mc_md_wdata[170]) pass. check_clocks fails on the three
-sinks outside the insertion window (listed). check-sdc had not ended when this
-record was written. The setup, hold, IR drop and power figures rest on the
+sinks outside the insertion window (listed). check-sdc passes: the SDC views
+read in a fresh session give sign-off's slacks within 0.1 ps in both modes at
+SS and FF (func setup +7.3 ps at SS, shift setup +694.5 ps at SS). The setup, hold, IR drop and power figures rest on the
 typical-only SRAM views and are estimates.
 
 Open: the five clock pins over 60 ps at TT and the three window misses lie in
