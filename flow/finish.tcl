@@ -1,6 +1,6 @@
 set ::corners {slow fast}
 source flow/common.tcl
-read_db $build/eco.odb
+read_db $build/eco_clock.odb
 set ::clock_tree_built 1
 stage_settings constraints/func.sdc
 

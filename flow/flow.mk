@@ -13,7 +13,7 @@ TPF_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TPF_THREADS) \
   DONT_USE_CELLS="$(TPF_DONT_USE)"
 
-.PHONY: synth floorplan place cts route eco finish
+.PHONY: synth floorplan place cts route eco eco-clock finish
 
 synth: $(TPF_BUILD)/synth.v
 floorplan: $(TPF_BUILD)/pdn.odb
@@ -21,6 +21,7 @@ place: $(TPF_BUILD)/placed.odb
 cts: $(TPF_BUILD)/repaired.odb
 route: $(TPF_BUILD)/routed.odb
 eco: $(TPF_BUILD)/eco.odb
+eco-clock: $(TPF_BUILD)/eco_clock.odb
 finish: $(TPF_BUILD)/final.odb
 
 $(TPF_BUILD)/synth.v: $(wildcard $(TPF_RTL)/*.sv) flow/config.mk flow/clock_gate.v flow/clock_gate.tcl constraints/func.sdc
@@ -59,10 +60,13 @@ $(TPF_BUILD)/grouted.odb: $(TPF_BUILD)/repaired.odb flow/groute.tcl flow/groute_
 $(TPF_BUILD)/routed.odb: $(TPF_BUILD)/grouted.odb flow/droute.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/droute.log flow/droute.tcl
 
-$(TPF_BUILD)/eco.odb: $(TPF_BUILD)/routed.odb flow/eco.tcl flow/correlation.tcl
+$(TPF_BUILD)/eco.odb: $(TPF_BUILD)/routed.odb flow/eco.tcl flow/eco_procs.tcl flow/correlation.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/eco.log flow/eco.tcl
 
-$(TPF_BUILD)/final.odb: $(TPF_BUILD)/eco.odb flow/finish.tcl
+$(TPF_BUILD)/eco_clock.odb: $(TPF_BUILD)/eco.odb flow/eco_clock.tcl flow/eco_procs.tcl flow/correlation.tcl
+	$(TPF_OPENROAD) -log $(TPF_BUILD)/eco_clock.log flow/eco_clock.tcl
+
+$(TPF_BUILD)/final.odb: $(TPF_BUILD)/eco_clock.odb flow/finish.tcl
 	$(TPF_OPENROAD) -log $(TPF_BUILD)/finish.log flow/finish.tcl
 
 # the finish stage writes these beside the database
