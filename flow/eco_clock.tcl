@@ -24,9 +24,12 @@
 #      family within two sizes, in either threshold voltage, that leaves the
 #      fewest sinks below it outside the window and over 70 ps, timed at SS
 #      with the derates. As in the trim of flow/eco.tcl, a resized cell's
-#      nets keep their extraction while the choice is made. It then repairs
-#      hold where it is missed, legalizes new and changed cells alone, and
-#      routes every net whose pins changed or moved (eco_clock.odb).
+#      nets keep their extraction while the choice is made. A clk_mc sink
+#      still outside the window then moves to the nearest leaf driver of the
+#      same kind within 30 um whose sinks all lie within 275 to 340 ps. It
+#      then repairs hold where it is missed, legalizes new and changed cells
+#      alone, and routes every net whose pins changed or moved
+#      (eco_clock.odb).
 # Clock pin slew at SS of 70 ps is the stage's own target for the sign-off
 # limit of 60 ps at TT: on the R14 extraction, every clock pin read at TT
 # at most 0.83 times its slew at SS.
@@ -474,6 +477,64 @@ if {$pass == 1} {
     incr resized $changed
   }
   puts "clock cells given another master: $resized"
+
+  # A sink still outside the window moves to the nearest leaf driver within
+  # 30 um that drives the same clock: another leaf buffer for a free-running
+  # register, another copy of its clock gate (same enable and test enable)
+  # for a gated one, and only where every sink of that driver lies within
+  # 275 to 340 ps (clk_mc). The new wire to the sink is short, so those
+  # sinks stand for its arrival until the route is extracted. In R14 the
+  # late sink of clk_mc_leaf_60 lay 55 um from its other sink, and no size
+  # of the leaf buffer or of the buffers above it brought it inside.
+  proc leaf_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list ICG [[[$inst findITerm ENA] getNet] getName] [[[$inst findITerm SE] getNet] getName]]
+    }
+    return BUF
+  }
+  proc inside_margin {iterms} {
+    foreach iterm $iterms {
+      lassign [timing_of $iterm] early late
+      if {[dict get $::clock_of [get_full_name [sta_pin $iterm]]] ne "clk_mc" || $early < 275.0 || $late > 340.0} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set moved 0
+  set reach [ord::microns_to_dbu 30.0]
+  dict for {leaf iterms} $leaf_sinks {
+    foreach iterm $iterms {
+      if {[dict get $clock_of [get_full_name [sta_pin $iterm]]] ne "clk_mc" || [sinks_cost [list $iterm]] < 1000.0} continue
+      set inst [$block findInst $leaf]
+      lassign [sink_xy $iterm] x y
+      set best NULL
+      set best_distance $reach
+      dict for {other other_iterms} $leaf_sinks {
+        if {$other eq $leaf} continue
+        set candidate [$block findInst $other]
+        if {[leaf_kind $candidate] ne [leaf_kind $inst]} continue
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance >= $best_distance || ![inside_margin $other_iterms]} continue
+        set best $candidate
+        set best_distance $distance
+      }
+      if {$best eq "NULL"} {
+        puts "sink [get_full_name [sta_pin $iterm]] below $leaf: no leaf driver of its kind within 30 um with every sink within 275 to 340 ps"
+        continue
+      }
+      set output [expr {[string match ICG* [[$best getMaster] getName]] ? "GCLK" : "Y"}]
+      $iterm disconnect
+      $iterm connect [[$best findITerm $output] getNet]
+      dict set leaf_sinks $leaf [lsearch -all -inline -not -exact [dict get $leaf_sinks $leaf] $iterm]
+      dict lappend leaf_sinks [$best getName] $iterm
+      puts [format "sink %s moved from %s to %s, %.1f um away" [get_full_name [sta_pin $iterm]] $leaf [$best getName] [expr {$best_distance / 1000.0}]]
+      incr moved
+    }
+  }
+  puts "sinks moved to another leaf driver: $moved"
   # the resizer keeps its own state of the parasitics (EST-0104 otherwise)
   read_extraction
   report_clock_sinks "clock sinks as chosen"
