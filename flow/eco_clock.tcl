@@ -17,8 +17,9 @@
 #      copies' inputs lengthened the tree nets above them and put 73 sinks
 #      outside the window, 61 of which no choice of masters brought back.
 #   2. The second extracts that route. For each driver that the first split
-#      and each leaf driver with a clk_mc sink outside 270 to 350 ps (a
-#      clk_mesh sink after 350 ps) or clock pin slew over 70 ps at SS, and
+#      and each leaf driver with a clk_mc sink outside 270 to 350 ps or
+#      within 1 ps of its edges (a clk_mesh sink after 349 ps) or with clock
+#      pin slew over 70 ps at SS, and
 #      then for the buffers one, two and three levels above each leaf driver
 #      that still has a sink outside the window, it chooses the master of its
 #      family within two sizes, in either threshold voltage, that leaves the
@@ -158,8 +159,11 @@ proc timing_of {iterm} {
   return [list $early $late $slew]
 }
 
-# cost of a set of sinks: 1000 for each outside the window, 1 for each ps
-# closer than 3 ps to an edge, and 1e4 for each ps of slew over the target
+# cost of a set of sinks: 1000 for each outside the window or within 1 ps of
+# an edge, 1 for each ps closer than 3 ps to an edge, and 1e4 for each ps of
+# slew over the target. The guard of 1 ps covers the route of the changed
+# nets: in run R15 it moved a sink chosen at 270.1 ps on the extraction of
+# the first pass to 269.99 ps.
 set slew_target 70.0
 proc sinks_cost {iterms} {
   set cost 0.0
@@ -167,12 +171,12 @@ proc sinks_cost {iterms} {
     lassign [timing_of $iterm] early late slew
     set clock [dict get $::clock_of [get_full_name [sta_pin $iterm]]]
     if {$clock eq "clk_mc"} {
-      if {$early < 270.0 || $late > 350.0} {
+      if {$early < 271.0 || $late > 349.0} {
         set cost [expr {$cost + 1000.0}]
       }
       set cost [expr {$cost + max(0.0, 273.0 - $early) + max(0.0, $late - 347.0)}]
     } elseif {$clock eq "clk_mesh"} {
-      if {$late > 350.0} {
+      if {$late > 349.0} {
         set cost [expr {$cost + 1000.0}]
       }
       set cost [expr {$cost + max(0.0, $late - 347.0)}]
