@@ -18,22 +18,26 @@
 #      outside the window, 61 of which no choice of masters brought back.
 #   2. The second extracts that route. For each driver that the first split
 #      and each leaf driver with a clk_mc sink outside 270 to 350 ps or
-#      within 1 ps of its edges (a clk_mesh sink after 349 ps) or with clock
-#      pin slew over 70 ps at SS, and
+#      within 1 ps of its edges (a clk_mesh sink after 349 ps), and
 #      then for the buffers one, two and three levels above each leaf driver
 #      that still has a sink outside the window, it chooses the master of its
 #      family within two sizes, in either threshold voltage, that leaves the
-#      fewest sinks below it outside the window and over 70 ps, timed at SS
-#      with the derates. As in the trim of flow/eco.tcl, a resized cell's
-#      nets keep their extraction while the choice is made. A clk_mc sink
-#      still outside the window then moves to the nearest leaf driver of the
-#      same kind within 30 um whose sinks all lie within 275 to 340 ps. It
-#      then repairs hold where it is missed, legalizes new and changed cells
-#      alone, and routes every net whose pins changed or moved
-#      (eco_clock.odb).
-# Clock pin slew at SS of 70 ps is the stage's own target for the sign-off
-# limit of 60 ps at TT: on the R14 extraction, every clock pin read at TT
-# at most 0.83 times its slew at SS.
+#      fewest sinks below it outside the window and over 70 ps of clock pin
+#      slew, timed at SS with the derates. As in the trim of flow/eco.tcl, a
+#      resized cell's nets keep their extraction while the choice is made. A
+#      clk_mc sink still outside the window then moves to the nearest leaf
+#      driver of the same kind within 30 um whose sinks all lie within 275 to
+#      340 ps. Where hold is then missed, it is repaired with a margin of
+#      5 ps. The pass legalizes new and changed cells alone and routes every
+#      net whose pins changed or moved (eco_clock.odb).
+# Clock pin slew of 70 ps at SS is the stage's own threshold for the
+# sign-off limit of 60 ps at TT. It selects only the wide drivers: on R14's
+# sign-off extraction the five clock pins over 60 ps at TT read 75.8 to
+# 91.9 ps at SS, and no pin under a narrow driver exceeded 58.6 ps at TT,
+# though some read up to 74.7 ps at SS. A run that also resized the narrow
+# drivers over 70 ps at SS (R15) took 4.5 ps of hold from a scan chain link
+# between two of them, which its repair with a margin of 3 ps had met on the
+# estimate of their changed nets.
 set ::corners {slow fast}
 source flow/common.tcl
 source flow/eco_procs.tcl
@@ -184,6 +188,18 @@ proc sinks_cost {iterms} {
     set cost [expr {$cost + 1e4 * max(0.0, $slew - $::slew_target)}]
   }
   return $cost
+}
+
+# a sink outside the window or within 1 ps of its edges
+proc outside_window {iterms} {
+  foreach iterm $iterms {
+    lassign [timing_of $iterm] early late
+    set clock [dict get $::clock_of [get_full_name [sta_pin $iterm]]]
+    if {($clock eq "clk_mc" && ($early < 271.0 || $late > 349.0)) || ($clock eq "clk_mesh" && $late > 349.0)} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc sink_xy {iterm} {
@@ -450,7 +466,7 @@ if {$pass == 1} {
   report_clock_sinks "clock sinks of the first pass"
   set problem {}
   dict for {leaf iterms} $leaf_sinks {
-    if {$leaf in $split_drivers || [sinks_cost $iterms] >= 1000.0} {
+    if {$leaf in $split_drivers || [outside_window $iterms]} {
       lappend problem $leaf
     }
   }
@@ -464,7 +480,7 @@ if {$pass == 1} {
   for {set level 1} {$level <= 3} {incr level} {
     set above [dict create]
     dict for {leaf iterms} $leaf_sinks {
-      if {[sinks_cost $iterms] < 1000.0} continue
+      if {![outside_window $iterms]} continue
       set up [$block findInst $leaf]
       for {set step 0} {$step < $level && $up ne "NULL"} {incr step} {
         set up [feeder_of $up]
@@ -510,7 +526,7 @@ if {$pass == 1} {
   set reach [ord::microns_to_dbu 30.0]
   dict for {leaf iterms} $leaf_sinks {
     foreach iterm $iterms {
-      if {[dict get $clock_of [get_full_name [sta_pin $iterm]]] ne "clk_mc" || [sinks_cost [list $iterm]] < 1000.0} continue
+      if {[dict get $clock_of [get_full_name [sta_pin $iterm]]] ne "clk_mc" || ![outside_window [list $iterm]]} continue
       set inst [$block findInst $leaf]
       lassign [sink_xy $iterm] x y
       set best NULL
@@ -551,9 +567,9 @@ if {$pass == 1} {
   set_case_analysis 0 [get_ports scan_en]
   if {$hold < 0.0} {
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
     puts "hold repair after the clock ECO"
