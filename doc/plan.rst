@@ -1227,19 +1227,26 @@ A clock ECO stage follows (flow/eco_clock.tcl). The tree stage halves every
 leaf group wider than 20 um, but keeps a group of two registers whole, and
 run R14 left 44 such leaf drivers whose two registers lay 20 to 115 um apart.
 The widest gave clock pin slew of 69.7 ps at TT, against the limit of 60. The
-stage's first pass splits each of them into copies of the driver, one for
-each group of registers within 20 um, placed at the group's centre, and
-routes the changed nets. A copy of a clock gate shares the gate's clock,
-enable and test enable. The second pass extracts that route. Each copy, each
-leaf driver with a clk_mc sink outside 270 to 350 ps or clock pin slew over
-70 ps at SS, and the buffer above such a driver may then take another size,
-within two steps, in either threshold voltage. The choice, made at SS with
-the derates, leaves the fewest sinks outside the window and over 70 ps. The
-buffer above may become smaller, which delays a group that the trim left early
-under a buffer that already was LVT. The pass then repairs hold where it is
-missed and routes what it changed. Clock pin slew of 70 ps at SS is the
-stage's own target. On R14's extraction no clock pin read more at TT than
-0.83 times its slew at SS.
+stage's first pass splits each of them whose clock pin slew exceeds 70 ps at
+SS into copies of the driver, one for each group of registers within 20 um,
+placed at the group's centre, and routes the changed nets. A copy of a clock
+gate shares the gate's clock, enable and test enable. It splits no other,
+since a trial that split all 44 lengthened the tree nets above them and put
+73 sinks outside the insertion window. The second pass extracts that route.
+Each copy and each leaf driver with a clk_mc sink outside 270 to 350 ps or
+within 1 ps of its edges may then take another size, within two steps, in
+either threshold voltage, and so may the buffers one to three levels above a
+leaf driver that still has a sink outside. The choice, made at SS with the
+derates, leaves the fewest sinks outside the window and over 70 ps of clock
+pin slew. A buffer above may become smaller, which delays a group that the
+trim left early under a buffer that already was LVT. A clk_mc sink still
+outside the window moves to the nearest leaf driver of its kind within 30 um
+(another leaf buffer, or another copy of its clock gate) whose sinks all lie
+within 275 to 340 ps. The pass then repairs hold with a margin of 5 ps where
+it is missed and routes what it changed. The threshold of 70 ps at SS
+selects only the wide drivers: on R14's sign-off extraction the five clock
+pins over 60 ps at TT read 75.8 to 91.9 ps at SS, while no pin under a
+narrow driver exceeded 58.6 ps at TT, though some read up to 74.7 ps at SS.
 
 doc/skew_schedule.rst lists every sink with a deliberate offset and the macro
 clock pins with their planned and measured latency, and summarizes the
