@@ -2633,6 +2633,7 @@ module tpf_tb
       "fab_reset_queue": test_fab_reset_queue();
       "region_change": test_region_change();
       "return_burst": test_return_burst();
+      "five_streams": test_five_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -211,3 +211,85 @@
     final_history_check();
     check_counters();
   endtask
+
+  // four streams parked at line ends, then a fifth that follows a sequence
+  localparam int PARKED_STREAMS = 4;
+  localparam int FOLLOWED_LINES = 3;
+
+  function automatic int parked_trigger(int stream);
+    return (PARKED_STREAMS - 1 - stream) * ENTRIES_PER_LINE + 2;
+  endfunction
+
+  task automatic test_five_streams();
+    setup_t value;
+    address_list_t followed;
+    address_list_t parked;
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    int unconfirmed;
+    watchdog_us = 40.0;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | (32'd5 << 4);
+    followed = make_group(150, FOLLOWED_LINES * ENTRIES_PER_LINE);
+    parked = make_group(151, PARKED_STREAMS * ENTRIES_PER_LINE);
+    power_on(value);
+
+    // Lines 0 to 2 are learnt at k = 5, so only their entries 0 and 32 are
+    // triggers, and a stream that stops on them is not restarted nearby.
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    foreach (followed[index]) begin
+      send(followed[index]);
+      wait_mc($urandom_range(2, 4));
+    end
+
+    // lines 3 to 6 at k = 0, line 7 stays open
+    set_ctrl(CTRL_RECORD | (32'd0 << 4));
+    foreach (parked[index]) begin
+      send(parked[index]);
+      wait_mc($urandom_range(2, 4));
+    end
+    wait_mc(100);
+    drain();
+    wait_md_idle();
+    set_ctrl(CTRL_REPLAY);
+    u_model.recording = 0;
+    wait_mc(SNAPSHOT_AGE + SNAPSHOT_LAG);
+    read_counter(COUNT_LOOKUPS, lookups_before);
+
+    // Streams 0 to 3 start at offset 3 of lines 6 down to 3. Each issues the
+    // nine entries to its line end and holds no line register, and its chain
+    // ends at the open line or at the line of the stream before it.
+    u_mesh.enable = 1;
+    for (int stream = 0; stream < PARKED_STREAMS; stream++) begin
+      send(parked[parked_trigger(stream)]);
+      wait_mc(10);
+    end
+
+    // stream 4 follows lines 0 to 2 within the first idle window of the others
+    wait_mc(6);
+    send(followed[0]);
+    wait_mc(20);
+    send_paced(followed, 1, followed.size() - 1, 4);
+    wait_mc(60);
+    drain();
+
+    for (int stream = 0; stream < PARKED_STREAMS; stream++) begin
+      if (u_model.prefetched(parked[parked_trigger(stream) + 1]) == 0) begin
+        fail($sformatf("trigger %h on line %0d started no stream", parked[parked_trigger(stream)],
+                       FOLLOWED_LINES + PARKED_STREAMS - 1 - stream));
+      end
+    end
+    expect_prefetched("fifth stream", followed, 1, followed.size() - 1);
+
+    // only the five triggers go unconfirmed, so only they count as lookups
+    wait_mc(SNAPSHOT_AGE + SNAPSHOT_LAG);
+    read_counter(COUNT_LOOKUPS, lookups_after);
+    unconfirmed = int'(lookups_after - lookups_before) - (PARKED_STREAMS + 1);
+    if (unconfirmed != 0) begin
+      fail($sformatf("%0d lookups for %0d triggers: %0d misses of the followed lines were not confirmed by the fifth stream",
+                     lookups_after - lookups_before, PARKED_STREAMS + 1, unconfirmed));
+    end
+    final_history_check();
+    check_counters();
+  endtask
