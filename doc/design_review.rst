@@ -279,8 +279,21 @@ last rows give the mutants that the bench leaves alive and why.
        cfg_loaded, which the reset clears and the next configuration transfer
        sets with ``row_shift`` reloaded. The proof finished in an earlier run
        and found it equivalent, and under load it did not finish within its
-       minute.
+       minute. In R15's sign-off run the check set it aside as changing only
+       reads that no output uses and drew mutant 31 in its place, and in
+       R16's it stayed a survivor.
      - none
+   * - Mutant 31 survived R15's draw: ``!confirm`` inverted in the next-address
+       register of stream 4, so that the stream drops its next address while
+       it is not confirmed.
+     - The stream issues no position twice and misses none, but from the
+       third confirmation on its misses no longer match its expected address
+       and it issues each remaining position just before its miss. The bench
+       allowed that.
+     - ``+test=five_streams``: four streams parked at line ends and a fifth
+       that follows a sequence, whose misses must all confirm it, so that
+       only the five triggers count as lookups (26 on the mutant at seeds 1
+       to 8, 5 on the design)
    * - Mutant 5 survives: bit 4 of the constant 0 inverted in the entry after
        the current one of line register 0, taken when that entry lies beyond
        offset 11.

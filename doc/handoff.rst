@@ -11,8 +11,9 @@ the section Figures of the last run.
 
 Release 1.1 repairs the RTL and is laid
 out anew with the ports, pin order, outline, clocks and power grid of release
-1.0 (:doc:`release_notes`). Its views (run R14) are committed in ``views/``, and the figures below stay
-release 1.0's until release 1.1 is signed off.
+1.0 (:doc:`release_notes`). Its views (run R16) are committed in
+``views/``, and the figures below stay release 1.0's until release 1.1 is
+signed off.
 
 Views
 -----

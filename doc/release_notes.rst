@@ -79,19 +79,23 @@ gives each cause.
 Status
 ~~~~~~
 
-Release 1.1 is laid out by run R14 (``runs/r14_release.rst``), a clean
-build of ffd944e at 10 threads, whose views are committed (MANIFEST of
-d348b57, the build's clone). Its recorded sign-off run ends SIGNOFF FAIL with
-26 checks passed: setup +7.3 ps at SS, hold +3.3 ps at FF, IR drop 0.88% and
-1.09%, power 49.6 mW (estimates), clocks failed on clock pin slew (69.7 ps
-at TT on 5 pins, limit 60) and mutants open. check_clocks finds 3 clk_mc sinks
-outside the insertion window in the same leaf group. The ports, the pin order
-and the outline are unchanged (the LEF view is byte-identical to release
-1.0's), and :doc:`handoff` keeps release 1.0's figures until release 1.1 is
-signed off. The mutants bar (26 of 30) is missed by one: the five
-survivors of the draw over all modules are out of reach of any test within
-the specification (:doc:`design_review`), so the item stands in
-``signoff/pending`` and a release run of the command cannot end SIGNOFF PASS.
+Release 1.1 is laid out by run R16 (``runs/r15_release.rst``): the clean
+build of ffd944e at 10 threads of run R14 (``runs/r14_release.rst``), with
+the clock ECO stage (flow/eco_clock.tcl) run on its routed database. The
+stage splits the five leaf drivers whose two registers lay far apart and
+broke the clock pin slew limit at TT in R14 (69.7 ps on 5 pins), and gives
+four tree buffers and one leaf buffer other sizes and one sink another leaf
+buffer, so that every clk_mc sink lies in the insertion window. The views are
+committed (MANIFEST of d91cc1e). R16's recorded sign-off run ends SIGNOFF
+OPEN with 27 checks passed: setup +6.5 ps at SS, hold +4.8 ps at FF, clock
+pin slew 58.6 ps at TT, IR drop 0.88% and 1.09%, power 49.6 mW (estimates),
+and mutants open. Every own check passes. The ports, the pin order and the
+outline are unchanged (the LEF view is byte-identical to release 1.0's), and
+:doc:`handoff` keeps release 1.0's figures until release 1.1 is signed off.
+The mutants bar (26 of 30) is missed by one: the five survivors of the draw
+over all modules are out of reach of any test within the specification
+(:doc:`design_review`), so the item stands in ``signoff/pending`` and a
+release run of the command cannot end SIGNOFF PASS.
 
 Release 1.0
 -----------

@@ -238,6 +238,33 @@ cells and macros.
      - 0
      - none beyond stock
      - 11,681 cells
+   * - T1
+     - release 1.1, clock ECO splitting all 44 wide leaf drivers
+     - clock ECO second pass, stopped, in :doc:`r15_release`
+     - +6.2
+     - 0
+     - -5.4
+     - 0
+     - not run
+     - not counted
+   * - R15
+     - release 1.1, clock ECO (d6f4bce)
+     - sign-off, SIGNOFF FAIL on hold at FF, in :doc:`r15_release`
+     - +7.2
+     - 0
+     - -1.3
+     - 0
+     - none beyond stock
+     - 11,683 cells
+   * - R16
+     - release 1.1, clock ECO (d91cc1e)
+     - sign-off, SIGNOFF OPEN on mutants alone, in :doc:`r15_release`
+     - +6.5
+     - 0
+     - +4.8
+     - 0
+     - none beyond stock
+     - 11,685 cells
 
 .. list-table:: Regressions, every test of the bench at seeds 1 to 72
    :header-rows: 1
