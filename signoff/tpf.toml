@@ -445,4 +445,4 @@ files = ["model/tpf_model_pkg.sv", "model/tpf_model.sv", "tb/tpf_tb_ahb.sv", "tb
 inc = ["tb"]
 plusargs = ["+test=streams +seed=63", "+test=slots +seed=35", "+test=yield +seed=2", "+test=yield +seed=24",
             "+test=catch_up", "+test=one_issue", "+test=lookup_count", "+test=fab_reset_queue", "+test=region_change",
-            "+test=return_burst", "+test=five_streams"]
+            "+test=return_burst", "+test=five_streams", "+test=eight_streams"]

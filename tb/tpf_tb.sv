@@ -2634,6 +2634,7 @@ module tpf_tb
       "region_change": test_region_change();
       "return_burst": test_return_burst();
       "five_streams": test_five_streams();
+      "eight_streams": test_eight_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -293,3 +293,87 @@
     final_history_check();
     check_counters();
   endtask
+
+  // seven streams parked at line ends, then stream 7 follows a sequence in bursts
+  localparam int FULL_PARKED_STREAMS = 7;
+  localparam int BURST_MISSES = 4;
+  localparam int BURST_GAP = 12;
+
+  function automatic int full_parked_trigger(int stream);
+    return (FULL_PARKED_STREAMS - 1 - stream) * ENTRIES_PER_LINE + 2;
+  endfunction
+
+  task automatic test_eight_streams();
+    setup_t value;
+    address_list_t followed;
+    address_list_t parked;
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    int unconfirmed;
+    watchdog_us = 40.0;
+    value = default_setup();
+    value.ctrl = CTRL_RECORD | (32'd5 << 4);
+    followed = make_group(160, FOLLOWED_LINES * ENTRIES_PER_LINE);
+    parked = make_group(161, FULL_PARKED_STREAMS * ENTRIES_PER_LINE);
+    power_on(value);
+
+    // lines 0 to 2 at k = 5, lines 3 to 9 at k = 0, line 10 stays open
+    u_mesh.idle_percent = 0;
+    u_mesh.enable = 1;
+    foreach (followed[index]) begin
+      send(followed[index]);
+      wait_mc($urandom_range(2, 4));
+    end
+    set_ctrl(CTRL_RECORD | (32'd0 << 4));
+    foreach (parked[index]) begin
+      send(parked[index]);
+      wait_mc($urandom_range(2, 4));
+    end
+    wait_mc(100);
+    drain();
+    wait_md_idle();
+    set_ctrl(CTRL_REPLAY);
+    u_model.recording = 0;
+    wait_mc(SNAPSHOT_AGE + SNAPSHOT_LAG);
+    read_counter(COUNT_LOOKUPS, lookups_before);
+
+    // Streams 0 to 6 start at offset 3 of lines 9 down to 3. The triggers are
+    // ten cycles apart, because closer ones find both line registers taken.
+    u_mesh.enable = 1;
+    for (int stream = 0; stream < FULL_PARKED_STREAMS; stream++) begin
+      send(parked[full_parked_trigger(stream)]);
+      wait_mc(10);
+    end
+
+    // Stream 7 issues nine ahead before the first burst. Each burst confirms
+    // it in consecutive cycles while it refills its queue.
+    send(followed[0]);
+    wait_mc(20);
+    for (int index = 1; index < followed.size(); index += BURST_MISSES) begin
+      for (int burst = index; burst < index + BURST_MISSES && burst < followed.size(); burst++) begin
+        send(followed[burst]);
+      end
+      wait_mc(BURST_GAP);
+    end
+    wait_mc(60);
+    drain();
+
+    for (int stream = 0; stream < FULL_PARKED_STREAMS; stream++) begin
+      if (u_model.prefetched(parked[full_parked_trigger(stream) + 1]) == 0) begin
+        fail($sformatf("trigger %h on line %0d started no stream", parked[full_parked_trigger(stream)],
+                       FOLLOWED_LINES + FULL_PARKED_STREAMS - 1 - stream));
+      end
+    end
+    expect_prefetched("eighth stream", followed, 1, followed.size() - 1);
+
+    // misses in order of what stream 7 issued all confirm it
+    wait_mc(SNAPSHOT_AGE + SNAPSHOT_LAG);
+    read_counter(COUNT_LOOKUPS, lookups_after);
+    unconfirmed = int'(lookups_after - lookups_before) - (FULL_PARKED_STREAMS + 1);
+    if (unconfirmed != 0) begin
+      fail($sformatf("%0d lookups for %0d triggers: %0d misses of the followed lines were not confirmed by the eighth stream",
+                     lookups_after - lookups_before, FULL_PARKED_STREAMS + 1, unconfirmed));
+    end
+    final_history_check();
+    check_counters();
+  endtask
