@@ -313,10 +313,19 @@ last rows give the mutants that the bench leaves alive and why.
        they pass it. A check that the first successor of a trigger at a low
        miss rate is prefetched would catch it, and the bench has none yet.
      - none
-   * - Mutant 109 survives: the queue-count term of stream 7's next-address
+   * - Mutant 109 survived: the queue-count term of stream 7's next-address
        push stuck at 1.
-     - Open. Not analysed in this release.
-     - none
+     - A push while rows are queued also lands in the next-address register.
+       When the stream is confirmed again in the next cycle it expects that
+       address, a queued row is lost, and the later misses go unconfirmed
+       while about half of the followed addresses are never prefetched. It
+       shows only when confirmations come in consecutive cycles, which no
+       earlier test made for stream 7.
+     - ``+test=eight_streams``: seven streams parked at line ends and an
+       eighth that follows a sequence in bursts of four back-to-back misses,
+       whose misses must all confirm it and be prefetched (on the mutant 19
+       of 35 addresses are not prefetched and 36 lookups are counted for 8
+       triggers, at seeds 1 to 8)
    * - Mutant 105 survives: ``allocation_accept`` stuck at 1 in the victim term
        of ``chain_commit``, so a chained line is refused whenever its stream is
        the one an allocation would take.
