@@ -161,6 +161,9 @@ The database was built stage by stage rather than by one ``make signoff``:
 R14's stages up to eco.odb (ffd944e), the clock ECO's first pass at d6f4bce
 and its second pass at d91cc1e, which differ from later commits only in the
 second pass and in comments. The procedures that flow/eco.tcl shares with
-the clock ECO stage moved unchanged to flow/eco_procs.tcl after R14. A plain
-``make signoff`` of the release commit runs the same stages at the same
-thread count, and has not been run.
+the clock ECO stage moved unchanged to flow/eco_procs.tcl after R14. The ECO
+stage of 3c8096d, run again from R14's routed.odb at 10 threads, wrote the
+same trim, SPEF files and shift hold buffers as R14's, and a database whose
+DEF is identical to that of R14's eco.odb. A plain ``make signoff`` of the
+release commit runs the same stages at the same thread count, and has not
+been run.
