@@ -483,9 +483,9 @@ clk_mc takes HIST_BASE, HIST_SIZE and INDEX_BASE only from a configuration that
 arrives while the three enables are clear there and STATUS.md_idle is set, and
 keeps the values in force until then. When clk_mc takes a new HIST_BASE or
 HIST_SIZE, the open line is discarded, the history starts again at line 0 with
-generation 0, and the index cache and the tags of the metadata cache are
-cleared as after a reset of clk_mc, with STATUS.init_busy set meanwhile. A new
-INDEX_BASE alone keeps the history and both caches.
+generation 0, and the index cache, the tags of the metadata cache and the
+sample count are cleared as after a reset of clk_mc, with STATUS.init_busy set
+meanwhile. A new INDEX_BASE alone keeps the history and both caches.
 
 Counters and STATUS live in clk_mc and reach the registers as one snapshot,
 taken in one clk_mc cycle and at most 22 clk_mc cycles old when read. Each event
@@ -591,8 +591,9 @@ record_enable leaves it open.
 
 The recorded miss whose count among recorded misses is a multiple of 2^k is
 sampled and recorded in the index with its own history position. The count
-starts from 0 at the first recorded miss after the clk_mc reset and runs modulo
-128, so a change of k keeps to the same misses.
+starts from 0 at the first recorded miss after the clk_mc reset or after clk_mc
+takes a new history region, and runs modulo 128, so a change of k keeps to the
+same misses.
 
 Every prefetch address is the entry that a history line holds at a position
 after a trigger. The trigger is a miss whose index entry points to a history

@@ -146,7 +146,8 @@ are cleared with it.
 
 A miss is looked up while replay_enable and STATUS.cfg_loaded are set and the
 sweep is done. A miss is sampled when it is recorded (see History line) and its
-count among the misses recorded since the reset is a multiple of 2^k, where k is
+count among the misses recorded since the reset, or since clk_mc last took a
+new ``hist_base`` or ``hist_size``, is a multiple of 2^k, where k is
 ``sample_shift`` and the count runs modulo 128. Sampling does not depend on
 replay_enable. A sampled miss always reads the index, even when a stream
 confirms it, because the read names the entry that its update replaces. That

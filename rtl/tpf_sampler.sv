@@ -82,7 +82,8 @@ module tpf_sampler
 
   // sampling
   // The count runs modulo 128, so a change of k keeps sampling the recorded
-  // misses whose count since reset is a multiple of 2^k.
+  // misses whose count since the reset or the last new history region is a
+  // multiple of 2^k.
   logic [6:0] recorded_count;
   logic [6:0] sample_mask;
   logic       sample_due;
